@@ -1,0 +1,242 @@
+Mezzanine encoder interface
+===========================
+
+This document gives what you see at the ports and registers of ``mezz_enc``:
+port timing, the register map, the resets and the outcome wherever two
+requests can meet. What is coded is defined in *Mezzanine encoder
+specification*.
+
+Ports
+-----
+
+All inputs are sampled and all outputs launched on the rising edge of their
+clock. Budgets are for the ``func`` mode and count from the mean arrival of the
+clock at the block's registers. Every input is driven by a BUFx4_ASAP7_75t_R
+and every output drives 10 fF.
+
+=================  =====  =====  ========  ======  ==================================
+Port               Dir    Width  Clock     Edge    Budget outside the block
+=================  =====  =====  ========  ======  ==================================
+``core_clk``       in     1                north   1.0 ns period
+``core_rst_n``     in     1      core_clk  north   0.40 ns input, active low
+``hclk``           in     1                north   2.5 ns period
+``hresetn``        in     1      hclk      north   1.2 ns input, active low
+``pix_valid``      in     1      core_clk  west    0.40 ns input
+``pix_sof``        in     1      core_clk  west    0.40 ns input
+``pix_data``       in     10     core_clk  west    0.40 ns input
+``bs_valid``       out    1      core_clk  east    0.45 ns output
+``bs_first``       out    1      core_clk  east    0.45 ns output
+``bs_last``        out    1      core_clk  east    0.45 ns output
+``bs_data``        out    64     core_clk  east    0.45 ns output
+``frame_sync``     out    1      core_clk  north   0.50 ns output
+``hsel``           in     1      hclk      north   1.2 ns input
+``haddr``          in     12     hclk      north   1.2 ns input
+``htrans``         in     2      hclk      north   1.2 ns input
+``hwrite``         in     1      hclk      north   1.2 ns input
+``hsize``          in     3      hclk      north   1.2 ns input
+``hwdata``         in     32     hclk      north   1.2 ns input
+``hready``         in     1      hclk      north   1.2 ns input
+``hreadyout``      out    1      hclk      north   1.2 ns output
+``hresp``          out    1      hclk      north   1.2 ns output
+``hrdata``         out    32     hclk      north   1.2 ns output
+``scan_en``        in     1      both      south   0.40 ns input, 2.0 ns in ``shift``
+``test_mode``      in     1      both      south   0.40 ns input, 2.0 ns in ``shift``
+``scan_in``        in     16     both      south   0.40 ns input, 2.0 ns in ``shift``
+``scan_out``       out    16     both      south   0.45 ns output, 2.0 ns in ``shift``
+=================  =====  =====  ========  ======  ==================================
+
+``scan_en`` and ``test_mode`` must be 0 in functional operation. In the
+``shift`` mode both clocks run at 10 ns and both are 1.
+
+Pixel input
+~~~~~~~~~~~
+
+A sample is taken at every rising edge of ``core_clk`` with ``pix_valid`` at 1.
+There is no backpressure. ``pix_sof`` and ``pix_data`` are ignored while
+``pix_valid`` is 0.
+
+Bitstream output
+~~~~~~~~~~~~~~~~
+
+A word is sent in every cycle with ``bs_valid`` at 1. ``bs_first`` marks the
+first header word of a slice and ``bs_last`` its last word, and both are 0
+when ``bs_valid`` is 0. The receiver has no backpressure and must take every
+word.
+
+Frame sync
+~~~~~~~~~~
+
+``frame_sync`` is 1 for exactly one cycle for every accepted ``pix_sof``
+sample. If the edge that samples the ``pix_sof`` sample is edge ``E``,
+``frame_sync`` is set by edge ``E+1`` and cleared by edge ``E+2``, so a
+receiver samples it at 1 at edge ``E+2`` only.
+
+AHB-Lite slave
+~~~~~~~~~~~~~~
+
+The slave follows AHB-Lite. A transfer starts when ``hsel`` is 1, ``htrans``
+is NONSEQ or SEQ and ``hready`` is 1 at a rising edge of ``hclk`` (the address
+phase). IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers are
+supported.
+
+Normally every transfer completes with zero wait states: ``hreadyout`` is 1 in
+its data phase, read data is valid on ``hrdata``, and write data is taken
+from ``hwdata`` at the end of the data phase. A read that follows a write to
+the same register returns the new value.
+
+An ERROR response takes two cycles, the first with ``hresp`` 1 and
+``hreadyout`` 0, the second with both 1. A transfer gets ERROR, and changes
+nothing, when:
+
+* its address is not in the register map, or ``haddr[1:0]`` is not 0;
+* ``hsize`` is not a word (``3'b010``);
+* it writes ``ID``;
+* it writes the programmed set (``BUDGET``, ``SCALE*``, ``LUMA_W*``,
+  ``CHROMA_W*``) while ``COMMIT_PENDING`` or ``LOAD_BUSY`` is 1, or when its
+  address phase falls in the data phase of a write of 1 to ``COMMIT``.
+
+While ``hresetn`` is 0, ``hreadyout`` is 1 and ``hresp`` is 0.
+
+Register map
+------------
+
+Addresses are byte addresses in ``haddr``. Bits not listed read 0 and
+ignore writes.
+
+========  ==========  ======  ======  ==========  ==================================================
+Address   Name        Bits    Access  Reset       Description
+========  ==========  ======  ======  ==========  ==================================================
+0x000     CTRL        0       R/W     0           write 1: COMMIT; reads ``COMMIT_PENDING``
+0x004     STATUS      0       RO      0           ``COMMIT_PENDING``: a commit awaits the core
+0x004     STATUS      1       RO      1           ``LOAD_BUSY``: the core holds a load outstanding
+0x004     STATUS      2       RO      1           ``CORE_DEFAULTS``: the core uses reset values
+0x004     STATUS      3       W1C     0           ``TRUNCATED``: a slice was truncated
+0x004     STATUS      4       W1C     0           ``DROPPED``: a slice was dropped
+0x008     ID          31:0    RO      see text    ``0x4D45`` in 31:16, ``NUM_CAND`` in 15:8, 1 in 7:0
+0x00C     BUDGET      11:0    R/W     none        slice budget in words, clamped to 8 to 2,048 when written
+0x010     SCALE0      7:0     R/W     none        candidate scale 0 (0 acts as 1)
+...       ...
+0x024     SCALE5      7:0     R/W     none        candidate scale 5
+0x100     LUMA_W0     31:0    R/W     none        luma weights 0 to 3, weight ``4n+j`` in bits ``8j+7:8j``
+...       ...
+0x13C     LUMA_W15    31:0    R/W     none        luma weights 60 to 63
+0x140     CHROMA_W0   31:0    R/W     none        chroma weights 0 to 3
+...       ...
+0x17C     CHROMA_W15  31:0    R/W     none        chroma weights 60 to 63
+========  ==========  ======  ======  ==========  ==================================================
+
+``BUDGET``, ``SCALE*``, ``LUMA_W*`` and ``CHROMA_W*`` form the programmed set.
+They have no reset and hold their values through ``hresetn``, so you must
+write every one of them before the first COMMIT after power-up. Weights are
+in zigzag order, and weight 0 (the DC position) is not used.
+
+A COMMIT written while ``COMMIT_PENDING`` or ``LOAD_BUSY`` is 1 has no effect.
+The reset values of STATUS bits 1 and 2 are those shown while ``hresetn`` is
+0; after the fabric reset they follow the core within four ``hclk`` cycles.
+
+Writing 1 to ``TRUNCATED`` or ``DROPPED`` clears it. The clear crosses to the
+core, so the bit reads 0 within eight ``hclk`` and four ``core_clk`` cycles.
+A slice truncated or dropped after that sets it again.
+
+Resets
+------
+
+Each reset is active low and enters through a reset synchronizer, which
+asserts at once and releases on its own clock. ``hresetn`` is released by
+the fabric on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Reset
+     - Minimum length
+     - Effect of this reset alone
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles
+     - Stops the core. A slice being sent is cut off without ``bs_last``.
+       All slices in progress are lost. The lane and pass-2 sets take their
+       reset values, ``CORE_DEFAULTS`` is set, the bank bit is 0, the sticky
+       bits clear, and samples are discarded until a ``pix_sof``. A commit
+       still pending is taken by the first frame after the reset.
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - Clears ``COMMIT_PENDING`` and any clear of a sticky bit in flight. A
+       load that the core has armed but not taken is cancelled. The
+       programmed set is kept. The core goes on coding.
+
+Both clocks must run during a reset. Both resets may be asserted together,
+in any order and overlap.
+
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``E0`` be the first rising edge of ``core_clk`` at which ``core_rst_n``
+is sampled 1. Samples at ``E0`` and ``E0+1`` are discarded. The sample at
+``E0+2`` is the first that is accepted, so a ``pix_sof`` there starts a frame.
+
+Let ``H0`` be the first rising edge of ``hclk`` at which ``hresetn`` is
+sampled 1. An address phase at ``H0`` is accepted. Until the slave's
+synchronizers have settled, the slave holds ``hreadyout`` at 0 in the data
+phase, for at most four wait states, and then completes the transfer
+normally.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - commit request
+     - hclk to core
+     - two-flop synchronizer, four-phase handshake
+   * - commit acknowledge and armed load
+     - core to hclk
+     - two-flop synchronizer (``LOAD_BUSY``)
+   * - programmed set
+     - hclk to core
+     - held stable while the request is high (qualified by the request)
+   * - ``CORE_DEFAULTS``
+     - core to hclk
+     - two-flop synchronizer
+   * - ``TRUNCATED``, ``DROPPED``
+     - core to hclk
+     - two-flop synchronizers of sticky core flags
+   * - sticky clear requests
+     - hclk to core
+     - two-flop synchronizer, four-phase handshake each
+
+Meeting requests
+----------------
+
+===============================================  ===========================================================
+Case                                             Outcome
+===============================================  ===========================================================
+COMMIT against ``pix_sof``                       A COMMIT whose data phase ends at least 4 ``hclk`` plus 4
+                                                 ``core_clk`` cycles before the edge that samples a
+                                                 ``pix_sof`` applies to that frame. A closer COMMIT applies
+                                                 to that frame or to the next one (the order is free).
+Write to the programmed set during a commit      ERROR, nothing changes.
+or an outstanding load
+COMMIT while a commit is pending                 No effect, OKAY.
+Cost write against a search read                 Cannot meet: the search ends before the next slice's first
+                                                 cost write. The testbench asserts it.
+Bank write against a pass-2 read of that bank    Cannot meet: a bank is rewritten only by the second slice
+                                                 after its own. The testbench asserts it.
+``pix_sof`` inside a slice                       The slice is dropped, ``DROPPED`` is set, and the sample
+                                                 starts slice 0 of a new frame.
+``pix_sof`` while the core discards after reset  Starts a frame, from ``E0+2`` on.
+``hresetn`` in any cycle of the commit           ``COMMIT_PENDING`` clears. The core cancels an armed load
+handshake                                        unless it has already taken it (the order is free).
+                                                 ``LOAD_BUSY`` clears once the core has seen the request
+                                                 fall, and writes get ERROR until then.
+``core_rst_n`` in any cycle of the commit        The core forgets the request. If ``COMMIT_PENDING`` is
+handshake                                        still 1 when the core leaves reset, the first frame after
+                                                 the reset takes the commit. Otherwise the commit had
+                                                 completed and ``CORE_DEFAULTS`` shows that it is lost.
+Either reset in a sticky-bit clear               The bit is cleared or stays set (the order is free). A core
+                                                 reset clears it in any case.
+===============================================  ===========================================================

@@ -1,0 +1,396 @@
+Mezzanine encoder specification
+===============================
+
+The mezzanine encoder (``mezz_enc``) codes one UHD channel of 4:2:2 10-bit
+video into slices of a fixed size. It takes one sample a cycle in macroblock
+order and codes every slice of 16 macroblocks to exactly its programmed budget
+of 64-bit words. Coding takes two passes. The first pass transforms each 8x8
+block, stores the coefficients and measures, for each macroblock, the coded
+length and the distortion at every candidate quantizer. A bisection over the
+Lagrange multiplier then picks one candidate for each macroblock so that the
+slice fits. The second pass requantizes the stored coefficients with the chosen
+candidates, codes them and pads the slice to its budget.
+
+The block is one flat level on ASAP7. It runs at 1.0 GHz on ``core_clk`` and
+takes its settings over a 32-bit AHB-Lite slave on ``hclk`` (400 MHz). The
+ports, the register map and the reset behaviour are given in *Mezzanine encoder
+interface*. This document defines what is coded, and the floorplan, power plan
+and clock plan of the layout.
+
+The number of candidate quantizers is the parameter ``NUM_CAND`` of
+``mezz_enc`` (3 to 6). Everything below holds for any value in that range.
+
+Samples, blocks and slices
+--------------------------
+
+A sample is the 10-bit unsigned value on ``pix_data`` in a cycle in which
+``pix_valid`` is 1. ``pix_sof`` is read only together with ``pix_valid``.
+Cycles with ``pix_valid`` at 0 carry nothing and can occur anywhere.
+
+A block is 64 samples of one component in raster order (row ``y`` from 0 to 7,
+column ``x`` from 0 to 7 within the row). A macroblock is eight blocks in the
+order below. Luma and chroma therefore interleave block by block.
+
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+Block index  0       1       2       3       4       5       6       7
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+Component    Y0      Y1      Cb0     Cr0     Y2      Y3      Cb1     Cr1
+Class        luma    luma    chroma  chroma  luma    luma    chroma  chroma
+===========  ======  ======  ======  ======  ======  ======  ======  ======
+
+A slice is 16 macroblocks (128 blocks, 8,192 samples). Within a slice, block
+``b`` (0 to 127) is block ``b mod 8`` of macroblock ``b / 8``.
+
+A frame is a whole number of slices. Its first sample carries ``pix_sof`` and
+is sample 0 of slice 0. The product carries 2,025 slices a frame, but the block
+needs no frame size and counts slices within a frame from 0 (16 bits,
+wrapping).
+
+Frame start and dropped slices
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample with ``pix_sof`` at 1 always starts a new frame. If the slice in
+progress is incomplete (it has received from 1 to 8,191 samples), that slice
+is dropped: its samples are discarded, nothing is sent for it, and the sticky
+status bit ``DROPPED`` is set. The sample with ``pix_sof`` is sample 0 of
+slice 0 of the new frame in every case.
+
+After a core reset, samples are discarded until the first sample with
+``pix_sof``. A dropped slice does not count as a slice of any frame, does not
+change the bank bit, and is not counted in the slice number.
+
+Transform
+---------
+
+Each block is level-shifted, ``s[y][x] = sample - 512``, and transformed by an
+8x8 DCT in integer arithmetic. The basis matrix ``C[u][x]`` is
+``round(4096 * a(u) * cos((2x+1) u pi / 16))`` with ``a(0) = sqrt(1/8)`` and
+``a(u) = 1/2`` otherwise:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+u      x=0    x=1    x=2    x=3    x=4    x=5    x=6    x=7
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+0      1448   1448   1448   1448   1448   1448   1448   1448
+1      2009   1703   1138   400    -400   -1138  -1703  -2009
+2      1892   784    -784   -1892  -1892  -784   784    1892
+3      1703   -400   -2009  -1138  1138   2009   400    -1703
+4      1448   -1448  -1448  1448   1448   -1448  -1448  1448
+5      1138   -2009  400    1703   -1703  -400   2009   -1138
+6      784    -1892  1892   -784   -784   1892   -1892  784
+7      400    -1138  1703   -2009  2009   -1703  1138   -400
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The row transform and the column transform each round once, with ``>>`` an
+arithmetic shift (floor):
+
+.. code-block:: text
+
+   R[y][u] = (sum over x of C[u][x] * s[y][x] + 512) >> 10
+   F[v][u] = (sum over y of C[v][y] * R[y][u] + 8192) >> 14
+
+``R`` lies within -5,792 to 5,792 and ``F`` within -4,096 to 4,096, so every
+coefficient fits the 14-bit two's complement range of the banks. The sums are
+exact, so the order in which the hardware forms them does not matter.
+
+Coefficients leave the transform in zigzag order. Position ``i`` (0 to 63)
+of the zigzag scan is the usual JPEG scan of ``F[v][u]``, starting
+``(v,u) = (0,0), (0,1), (1,0), (2,0), (1,1), (0,2), (0,3), ...``. Below,
+``c[i]`` is the coefficient at zigzag position ``i``. ``c[0]`` is the DC
+coefficient.
+
+Quantizer
+---------
+
+One quantizer, ``enc_quant``, serves the cost lanes and pass 2, so both passes
+produce the same levels. Its inputs are a coefficient ``c``, a weight ``w`` and
+a scale ``s`` (8 bits each). A weight or scale of 0 acts as 1.
+
+The reciprocal table holds, for ``x`` from 1 to 255,
+``recip[x] = (32768 + x / 2) / x`` in integer division (the rounded value of
+32768 / x, from 32,768 down to 129). The quantizer then forms:
+
+.. code-block:: text
+
+   p = recip[w] * recip[s]                     (at most 2^30)
+   m = min(p >> 14, 4096)
+   t = abs(c) * m                              (at most 2^25)
+   q = (t + 2048) >> 12                        (level magnitude, 0 to 8,192)
+   f = t - (q << 12)                           (residual, -2,048 to 2,047)
+
+The level is ``q`` with the sign of ``c``. The quantizer step is
+``w * s / 16``, so a weight of 16 with a scale of 16 gives a step of 16. The
+cap on ``m`` limits the step to 1 or more.
+
+Levels and code
+---------------
+
+DC coefficient
+~~~~~~~~~~~~~~
+
+The DC coefficient has a fixed quantizer, ``dcq = (c[0] + 4) >> 3``, within
+-512 to 512. It is predicted from the previous block of the same component
+(Y, Cb or Cr) in coding order. Each of the three predictors is 0 at the first
+block of every slice, so that each slice decodes alone. The difference
+``d = dcq - predictor`` is coded, and the predictor then takes ``dcq``.
+
+Because the DC quantizer is fixed, a macroblock's DC bits do not depend on any
+candidate choice, and neither does the coded length of its neighbours.
+
+AC coefficients
+~~~~~~~~~~~~~~~
+
+Positions 1 to 63 of a block are quantized with the weight of their position
+in the matrix of the block's class (``LUMA_W[i]`` or ``CHROMA_W[i]``) and the
+scale of the macroblock's candidate. The levels are coded in zigzag order as
+(run, level) pairs, where run is the count of zero levels before a nonzero
+level. Every block ends with an end-of-block symbol, also when position 63 is
+nonzero.
+
+Exp-Golomb codes
+~~~~~~~~~~~~~~~~
+
+``ue(v)`` for ``v >= 0``: with ``n = floor(log2(v + 1))``, write ``n`` zeros
+and then ``v + 1`` in ``n + 1`` bits, most significant bit first. Its length is
+``2n + 1``. ``se(d)`` is ``ue(2d - 1)`` for ``d > 0`` and ``ue(-2d)`` for
+``d <= 0``.
+
+Block syntax
+~~~~~~~~~~~~
+
+==================  ======================================  =======
+Element             Code                                    Longest
+==================  ======================================  =======
+DC difference       ``se(d)``                               23 bits
+(run, level) pair   ``ue(run + 1)``, ``ue(q - 1)``, sign    41 bits
+                    bit (1 for a negative level)
+End of block        ``ue(0)``, the single bit ``1``         1 bit
+==================  ======================================  =======
+
+A decoder reads ``ue(x)`` after the DC difference and after each pair. ``x = 0``
+ends the block, and otherwise the run is ``x - 1``.
+
+The longest pair has a run of 62 and a level of 8,192 (13 + 27 + 1 bits). A
+pair with a run of 0 takes at most 31 bits, and 63 such pairs make the longest
+block. The coded length of a block is the sum of its elements. The coded length
+of a macroblock at a candidate is the sum over its eight blocks, at most 15,816
+bits, so it fits the 16-bit length field of the cost word.
+
+Cost lanes
+----------
+
+Lane ``k`` (0 to ``NUM_CAND - 1``) quantizes every coefficient of the slice at
+scale ``SCALE[k]`` and accumulates, for each macroblock:
+
+* ``L[k]``, the coded length of the macroblock (DC included), exactly as pass 2
+  will write it;
+* ``E[k]``, the sum of ``f * f`` over positions 1 to 63 of its eight blocks
+  (below 2^31).
+
+At the end of the macroblock the lane forms the distortion
+``D[k] = min((E[k] * s * s) >> 20, 2^26 - 1)``, where ``s`` is ``SCALE[k]``
+with 0 taken as 1. ``D`` is the squared quantization error of the coefficient
+scaled by ``16 / w``, with four fraction bits. For example a coefficient of 8
+at a weight and scale of 16 is quantized to level 1 with an error of 8, and
+gives ``D = 1,024``.
+
+The cost word of a macroblock holds entry ``k`` in bits ``42k+41`` to ``42k``:
+``L[k]`` in the low 16 bits and ``D[k]`` in the high 26. Unused bits are 0.
+
+Lambda search
+-------------
+
+The search starts once the cost word of a slice's last macroblock is
+available. It uses the budget ``B`` of the slice's pass-2 register set. The
+capacity for coded bits is ``CAP = 64 * (B - 2)``, since two header words come
+first.
+
+Lambda code
+~~~~~~~~~~~
+
+A lambda code ``lc`` has 12 bits: exponent ``e = lc[11:8]`` and mantissa
+``mt = lc[7:0]``. The cost of candidate ``k`` at that code is
+
+.. code-block:: text
+
+   J[k] = (D[k] << 8) + (((256 + mt) * L[k]) << e)
+
+which is ``D + lambda * L`` scaled by 256, with lambda from 1 to about 65,400.
+Each macroblock takes the candidate of least ``J``. A tie goes to the smaller
+``L``, and a further tie to the smaller ``k``. The tie rule makes the slice
+total ``T(lc)``, the sum of the chosen lengths over the 16 macroblocks, never
+increase as ``lc`` grows.
+
+Bisection
+~~~~~~~~~
+
+The search evaluates twelve codes. Each evaluation reads all 16 cost words,
+chooses a candidate for every macroblock and sums ``T``:
+
+.. code-block:: text
+
+   x = 0
+   for j = 11 down to 0:
+       trial = x | (1 << j)
+       evaluate T(trial) and the choices at trial
+       if T(trial) <= CAP: keep trial, its choices and T(trial)
+       else:               x = trial
+
+The result is the last evaluation that fitted. When none fits, the result is
+the last evaluation, at code 4095, and the slice is truncated. In both cases
+the result code equals ``min(x + 1, 4095)``. Code 0 is never evaluated.
+
+Pass 2 and the packer
+---------------------
+
+Pass 2 reads the slice's coefficients from its bank and codes each macroblock
+with its chosen candidate, using the weights and scales of the slice's pass-2
+register set. The bits are exactly those that the lanes counted, so the
+payload length is ``T`` of the result.
+
+A slice is exactly ``B`` words on ``bs_data``. The first word carries
+``bs_first`` and the last ``bs_last``.
+
+Header words
+~~~~~~~~~~~~
+
+========  ========  =====================================================
+Word      Bits      Field
+========  ========  =====================================================
+0         63:56     marker, 0xE5
+0         55        first slice of a frame
+0         54        truncated
+0         53:48     0
+0         47:32     slice number within the frame
+0         31:20     result lambda code
+0         19:0      payload bits ``P = min(T, CAP)``
+1         63:60     0
+1         59:48     budget ``B`` in words
+1         47:0      chosen candidate of macroblock ``m`` in bits ``3m+2:3m``
+========  ========  =====================================================
+
+Payload, padding and truncation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The payload is the code of the 16 macroblocks in order, packed most
+significant bit first from bit 63 of word 2. After ``P`` bits the slice is
+padded with zero bits up to the end of word ``B - 1``. When ``T > CAP`` the
+slice is truncated: only the first ``CAP`` bits of its code are sent, the
+truncated bit of the header is 1 and the sticky status bit ``TRUNCATED`` is
+set. Every slice is exactly its budget either way.
+
+Words of one slice leave in order and never interleave with another slice's.
+``bs_valid`` may be 0 between words of a slice.
+
+Register sets
+-------------
+
+Three copies of the settings exist:
+
+=================  ========  =================================================
+Set                Domain    Role
+=================  ========  =================================================
+programmed set     ``hclk``  written by software over AHB; not reset
+lane set           core      read by the cost lanes; reset values on core reset
+pass-2 set         core      read by the search and pass 2; reset values on
+                             core reset
+=================  ========  =================================================
+
+Each set holds ``LUMA_W[0..63]`` and ``CHROMA_W[0..63]`` (8 bits each, in
+zigzag order), ``SCALE[0..5]`` (8 bits) and ``BUDGET`` (12 bits, 8 to 2,048
+words). The lane and pass-2 sets use ``SCALE[0]`` to
+``SCALE[NUM_CAND - 1]``. Their reset values are weights of 16, scales of 8,
+12, 16, 24, 32 and 48, and a budget of 512 words.
+
+Commit
+~~~~~~
+
+Software writes the programmed set and then sets ``COMMIT``. The request
+crosses to the core through a synchronizer. The next frame whose ``pix_sof``
+sample is accepted after the request arrives takes the new values: the load
+is armed by that ``pix_sof`` and is taken when the first coefficient of that
+frame enters the cost lanes. The lanes use the new set from that coefficient
+on. If the frame is dropped before any of its coefficients reach the lanes,
+the load stays armed for the next frame. The core then acknowledges, and the
+pending bit clears.
+
+The pass-2 set loads from the lane set in the cycle in which a slice's last
+coefficient enters the lanes. The lane set can change no earlier than the
+cycle after that, so the search and pass 2 of a slice always see the values
+that its first pass used.
+
+The programmed set can be written only while no commit is pending and the
+core holds no load outstanding. A write at any other time gets an ERROR
+response and changes nothing. ``hresetn`` never changes the programmed set.
+
+After a core reset the lane and pass-2 sets hold their reset values and the
+status bit ``CORE_DEFAULTS`` is 1. No set is loaded until software commits.
+``CORE_DEFAULTS`` clears when a commit is loaded, which tells software that
+the programmed set is in use again.
+
+Banks and memories
+------------------
+
+========================  ================  ====================================
+Instances                 Macro             Contents
+========================  ================  ====================================
+``u_coef0``, ``u_coef1``  fakeram7_256x256  bank A of coefficients
+``u_coef2``, ``u_coef3``  fakeram7_256x256  bank B of coefficients
+``u_cost0``, ``u_cost1``  fakeram7_64x256   cost words, even and odd macroblocks
+========================  ================  ====================================
+
+Word ``w = 4b + n`` of a slice holds zigzag positions ``16n`` to ``16n + 15``
+of block ``b``, position ``16n + j`` in bits ``14j+13`` to ``14j``. Bits 255
+to 224 are 0. Even words go to the bank's first macro and odd words to its
+second, at address ``w >> 1``. A slice writes a word every 16 cycles and pass 2
+reads one every 8.
+
+The bank bit selects the bank of a slice. It is 0 after core reset and flips
+when a slice's last sample is accepted. A dropped slice never receives its last
+sample, so its bank is reused by the next slice, and ``pix_sof`` does not move
+the bit. Slices therefore alternate banks across frame boundaries.
+
+The cost word of macroblock ``m`` goes to ``u_cost0`` for even ``m`` and to
+``u_cost1`` for odd ``m``, at address ``8 * bank + m / 2``. The search reads
+both macros at the same address, two macroblocks a cycle.
+
+Two hazards are excluded by timing and asserted by the testbench:
+
+* A bank is written again only by the second completed slice after its own.
+  That slice's first word comes more than 8,192 cycles after the bank's pass 2
+  started, and pass 2 ends within 6,208 cycles.
+* The search of a slice ends about 306 cycles after its last sample, and the
+  next cost word is written at least 512 cycles after that sample, so a cost
+  write never meets a search read.
+
+Latency and throughput
+----------------------
+
+The first pass runs at one sample a cycle with no stall. Gaps in ``pix_valid``
+pass through as bubbles.
+
+Pass 2 reads a word every eight cycles and codes two coefficients a cycle,
+so it needs 4,096 cycles for a slice's coefficients. With the header, padding
+and the packer's own delay, a slice of budget ``B`` leaves within
+``4,096 + B + 64`` cycles of its first word, at most 6,208 cycles for the
+largest budget, against the 8,192 cycles in which the next slice arrives.
+
+The latency of a slice is the number of ``core_clk`` cycles from the edge that
+samples its last input sample to the edge that samples its first output word
+(``bs_valid`` and ``bs_first``). It must be at most 400 cycles. The planned
+budget is:
+
+====================================================  ======  =============
+Step after a slice's last input sample                Cycles  Running total
+====================================================  ======  =============
+input register and row transform of the last row      12      12
+column transform of the last block, zigzag out        68      80
+cost lanes finish the last macroblock                 8       88
+cost word written or bypassed to the search           2       90
+lambda search, 12 steps of 8 reads and a loop         216     306
+first header word on ``bs_data``                      4       310
+====================================================  ======  =============
+
+The measured figures are ``latency_cycles``, the largest latency over the
+slices of the workload run, and ``cycles_per_slice``, the cycles from the first
+to the last slice's first output word divided by the number of slices between
+them.
