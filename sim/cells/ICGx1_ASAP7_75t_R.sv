@@ -1,0 +1,21 @@
+// Integrated clock gate, simulation model
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic open_latch;
+
+  // Latch the enables while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      open_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & open_latch;
+
+endmodule
