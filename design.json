@@ -22,12 +22,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mezz_enc_tb",
@@ -38,28 +54,45 @@
       "tb/mezz_enc_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=budget_min",
       "+test=budget_max",
       "+test=truncate",
+      "+test=gaps +seed=2",
       "+test=odd_frames",
       "+test=commit_b2b",
-      "+test=defaults",
-      "+test=gaps"
+      "+test=regs +seed=3",
+      "+test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_fabric +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
-  "model": "model/",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256"],
+  "model": "model/mezz_enc.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/Makefile",
-    "sdc": ["constraints/mezz_enc_func.sdc"]
+    "sdc": [
+      "constraints/mezz_enc_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
