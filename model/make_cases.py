@@ -198,13 +198,21 @@ def build_cases():
     cases.append(case)
 
     # R1: the last slice of a frame keeps its own set across a commit
+    # The second and third sets together use every weight from 0 to 251.
     case = Case("commit_b2b")
-    second_set = mezz_enc.RegisterSet(graded_weights(20, 5), graded_weights(24, 6),
+    second_set = mezz_enc.RegisterSet([0] + list(range(0, 63)), [0] + list(range(63, 126)),
                                       [5, 13, 21, 30, 44, 60], 300)
     case.events.extend((2048, address, data) for address, data in mezz_enc.register_writes(second_set))
     case.commit_at(4096)
     case.frame(scene_workload, 1, 700)
     case.frame(scene_workload, 1, 710, first_row=1)
+    third_set = mezz_enc.RegisterSet([0] + list(range(126, 189)), [0] + list(range(189, 252)),
+                                     [0, 2, 3, 4, 6, 9], 700)
+    third_writes = mezz_enc.SLICE_SAMPLES + 2048
+    case.events.extend((third_writes, address, data)
+                       for address, data in mezz_enc.register_writes(third_set))
+    case.commit_at(mezz_enc.SLICE_SAMPLES + 4096)
+    case.frame(scene_workload, 1, 720, first_row=2)
     cases.append(case)
 
     case = Case("defaults")

@@ -404,8 +404,12 @@ def test_case_properties(regenerated):
     assert models["truncate"].slices[0].truncated and models["truncate"].sticky & enc.STATUS_TRUNCATED
     assert models["sof_drop"].dropped >= 1
     assert [coded.bank for coded in models["odd_frames"].slices] == [0, 1, 0, 1]
-    first, second = models["commit_b2b"].slices
+    first, second, third = models["commit_b2b"].slices
     assert first.regs != second.regs and first.budget != second.budget
+    assert second.regs != third.regs and third.regs.scales[0] == 0
+    swept = set(second.regs.luma_weights[1:] + second.regs.chroma_weights[1:]
+                + third.regs.luma_weights[1:] + third.regs.chroma_weights[1:])
+    assert swept == set(range(252))
     assert all(coded.regs == enc.RegisterSet() for coded in models["defaults"].slices)
 
 
