@@ -41,8 +41,8 @@ Port               Dir    Width  Clock     Edge    Budget outside the block
 ``hrdata``         out    32     hclk      north   1.2 ns output
 ``scan_en``        in     1      both      south   0.40 ns input, 2.0 ns in ``shift``
 ``test_mode``      in     1      both      south   0.40 ns input, 2.0 ns in ``shift``
-``scan_in``        in     16     both      south   0.40 ns input, 2.0 ns in ``shift``
-``scan_out``       out    16     both      south   0.45 ns output, 2.0 ns in ``shift``
+``scan_in``        in     18     both      south   0.40 ns input, 2.0 ns in ``shift``
+``scan_out``       out    18     both      south   0.45 ns output, 2.0 ns in ``shift``
 =================  =====  =====  ========  ======  ==================================
 
 ``scan_en`` and ``test_mode`` must be 0 in functional operation. In the

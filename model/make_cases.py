@@ -191,7 +191,7 @@ def build_cases():
 
     case = Case("odd_frames")
     case.program(mezz_enc.RegisterSet(graded_weights(16, 2), graded_weights(20, 3),
-                                      [7, 11, 17, 25, 37, 55], 480))
+                                      [7, 17, 37, 55, 11, 25], 480))
     case.idle(PREAMBLE, 6)
     case.frame(scene_workload, 3, 600)
     case.frame(scene_mixed, 1, 610)
@@ -200,18 +200,22 @@ def build_cases():
     # R1: the last slice of a frame keeps its own set across a commit
     # The second and third sets together use every weight from 0 to 251.
     case = Case("commit_b2b")
+    case.program(mezz_enc.RegisterSet(graded_weights(16, 2), graded_weights(18, 3),
+                                      [12, 24, 40, 8, 16, 60], 600))
+    case.idle(PREAMBLE, 7)
+    start = PREAMBLE
     second_set = mezz_enc.RegisterSet([0] + list(range(0, 63)), [0] + list(range(63, 126)),
-                                      [5, 13, 21, 30, 44, 60], 300)
-    case.events.extend((2048, address, data) for address, data in mezz_enc.register_writes(second_set))
-    case.commit_at(4096)
+                                      [13, 30, 60, 5, 21, 44], 300)
+    case.events.extend((start + 2048, address, data) for address, data in mezz_enc.register_writes(second_set))
+    case.commit_at(start + 4096)
     case.frame(scene_workload, 1, 700)
     case.frame(scene_workload, 1, 710, first_row=1)
     third_set = mezz_enc.RegisterSet([0] + list(range(126, 189)), [0] + list(range(189, 252)),
                                      [0, 2, 3, 4, 6, 9], 700)
-    third_writes = mezz_enc.SLICE_SAMPLES + 2048
-    case.events.extend((third_writes, address, data)
+    third_start = start + mezz_enc.SLICE_SAMPLES
+    case.events.extend((third_start + 2048, address, data)
                        for address, data in mezz_enc.register_writes(third_set))
-    case.commit_at(mezz_enc.SLICE_SAMPLES + 4096)
+    case.commit_at(third_start + 4096)
     case.frame(scene_workload, 1, 720, first_row=2)
     cases.append(case)
 

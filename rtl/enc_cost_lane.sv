@@ -218,7 +218,17 @@ module enc_cost_lane #(
 
   // Predict DC from the same component
   // All three predictors restart at block 0, also after a dropped slice.
-  assign prediction = dc_slice_start ? 12'sd0 : predictor[dc_component];
+  always_comb begin
+    if (dc_slice_start) begin
+      prediction = 12'sd0;
+    end else if (dc_component == RED) begin
+      prediction = predictor[2];
+    end else if (dc_component == BLUE) begin
+      prediction = predictor[1];
+    end else begin
+      prediction = predictor[0];
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     dc_difference <= 13'(dc_level) - 13'(prediction);

@@ -1,7 +1,7 @@
 // Mezzanine encoder top level
 
 module mezz_enc #(
-  parameter int NUM_CAND = 4
+  parameter int NUM_CAND = 3
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -36,12 +36,12 @@ module mezz_enc #(
   input  logic        test_mode,
   // Scan chains are stitched in the layout, so scan_in is not read here
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0] scan_in,
+  input  logic [17:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [15:0] scan_out
+  output logic [17:0] scan_out
 );
 
-  assign scan_out = 16'd0;
+  assign scan_out = 18'd0;
 
   // Reset synchronizers
   logic rst_n;

@@ -52,8 +52,8 @@ module mezz_enc_tb;
   wire  [31:0] hrdata;
   logic        scan_en = 0;
   logic        test_mode = 0;
-  logic [15:0] scan_in = '0;
-  wire  [15:0] scan_out;
+  logic [17:0] scan_in = '0;
+  wire  [17:0] scan_out;
 
   logic        hready_low = 0;
   assign hready = hready_low ? 1'b0 : hreadyout;
@@ -1443,6 +1443,8 @@ module mezz_enc_tb;
     wait_slices(2, "frame 2");
     expect_status(32'h10, 32'h17, "DROPPED after the dropped frame");
 
+    // Offsets of 20 and 29 samples put the request an odd and an even number of core cycles ahead of the
+    // frame's first coefficient, so a load flag that alternates cannot pass both by chance.
     $display("  COMMIT just after a pix_sof applies to the next frame");
     program_set(sets[SET_A]);
     fork
@@ -1455,20 +1457,31 @@ module mezz_enc_tb;
     join
     send_frame(1, SET_A, -1);
     wait_slices(4, "frames 3 and 4");
-
-    $display("  COMMIT just before a pix_sof applies to that frame or the next");
     program_set(sets[SET_B]);
-    commit();
-    send_frame(1, SET_A, SET_B);
+    fork
+      send_frame(1, SET_A, -1);
+      begin
+        longint start = sample_seq;
+        while (sample_seq < start + 29) @(negedge core_clk);
+        commit();
+      end
+    join
     send_frame(1, SET_B, -1);
     wait_slices(6, "frames 5 and 6");
+
+    $display("  COMMIT just before a pix_sof applies to that frame or the next");
+    program_set(sets[SET_A]);
+    commit();
+    send_frame(1, SET_B, SET_A);
+    send_frame(1, SET_A, -1);
+    wait_slices(8, "frames 7 and 8");
 
     $display("  a BUDGET below 8 codes slices of 8 words");
     program_set(sets[SET_SMALL]);
     commit();
     idle_core(40);
     send_frame(1, SET_SMALL, -1);
-    wait_slices(7, "frame 7");
+    wait_slices(9, "frame 9");
 
     $display("  sticky DROPPED: writing 0 keeps it, writing 1 clears it");
     write_ok(STATUS, 32'h0000_0007);
@@ -1661,6 +1674,7 @@ module mezz_enc_tb;
           case (round)
             0: begin
               core_rst_n = 0;
+              done = slices_done;
               hresetn = 0;
               noise_during_reset(2);
               @(negedge core_clk);
@@ -1673,6 +1687,7 @@ module mezz_enc_tb;
               hresetn = 0;
               #(1.3 * hclk_period);
               core_rst_n = 0;
+              done = slices_done;
               noise_during_reset(4);
               hresetn = 1;
               repeat (3) @(negedge core_clk);
@@ -1681,6 +1696,7 @@ module mezz_enc_tb;
             end
             default: begin
               core_rst_n = 0;
+              done = slices_done;
               repeat (2) @(negedge core_clk);
               hresetn = 0;
               noise_during_reset(4);
@@ -1696,6 +1712,8 @@ module mezz_enc_tb;
         end
       join
       repeat (10) @(negedge hclk);
+
+      // Count only slices that end after the core reset; a truncated slice can end before it
       if (slices_done != done) fail($sformatf("%0d slices sent after the reset cut the frame", slices_done - done));
       expect_status(32'h4, 32'h1F, "STATUS after both resets");
       check_programmed_kept("programmed set after both resets");
