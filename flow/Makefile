@@ -1,0 +1,185 @@
+# mezz_enc implementation flow
+
+include tools/tools.mk
+
+# Design
+DESIGN_JSON ?= design.json
+DESIGN_TOP := $(shell python3 flow/design_files.py $(DESIGN_JSON) top)
+DESIGN_SOURCES = $(shell python3 flow/design_files.py $(DESIGN_JSON) files)
+NUM_CAND ?= 3
+FLOW_THREADS ?= 8
+
+# Folders
+FLOW_BUILD ?= build/flow
+SYNTH_DIR = $(FLOW_BUILD)/synth
+export FLOW_BUILD FLOW_THREADS DESIGN_TOP NUM_CAND SYNTH_DIR
+
+# Kit
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LIB = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF = $(PLATFORM_DIR)/lef
+VT_TAGS = L R SL
+SS_LIBS = $(foreach vt,$(VT_TAGS),\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+MACRO_NAMES = fakeram7_256x256 fakeram7_64x256
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(KIT_LIB)/$(macro).lib)
+TECH_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(KIT_LEF)/$(macro).lef)
+FLOW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+FLOW_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+export PLATFORM_DIR FLOW_LIBS FLOW_LEFS
+
+# Constraints
+FUNC_SDC = constraints/mezz_enc_func.sdc
+SHIFT_SDC = constraints/mezz_enc_shift.sdc
+FLOW_SDC = constraints/mezz_enc_flow.sdc
+export FLOW_SDC
+
+# Synthesis settings
+# Bar DFFHQx4 and DFFLQx4, whose Q output has no scan twin, and the scan flops, which the scan swap puts in.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
+SLVT_LIMIT_PCT = 28
+export SYNTH_DONT_USE
+
+# Floorplan settings
+UTILIZATION_PCT = 46
+ASPECT = 2.0
+PIN_ORDER = flow/pin_order.cfg
+export UTILIZATION_PCT ASPECT PIN_ORDER
+
+# Grid settings
+RESERVE_PHASE = 2
+export RESERVE_PHASE
+
+# Scan settings
+SCAN_MAX_LENGTH = 650
+SCAN_FABRIC_COUNT = 2
+export SCAN_MAX_LENGTH SCAN_FABRIC_COUNT
+
+# Placement settings
+# Repair may add SLVT cells up to a point under the limit, leaving room for the clock tree and hold buffers.
+PLACE_DENSITY = 0.62
+SLVT_FLOW_PCT = 27
+export PLACE_DENSITY SLVT_FLOW_PCT
+
+STAGE_DB = $(FLOW_BUILD)/$(1).odb
+PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
+CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
+
+.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow equivalence equivalence-bad early \
+  check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
+
+flow-all: place check-floorplan
+
+synth: $(SYNTH_DIR)/synth.v
+
+$(SYNTH_DIR)/synth.v: $(DESIGN_SOURCES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl $(DESIGN_JSON)
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_SOURCES="$(DESIGN_SOURCES)" SYNTH_LIBS="$(FLOW_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" SYNTH_SDC=$(FLOW_SDC) \
+	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $@ | tee $(SYNTH_DIR)/vt_count.txt
+
+slvt-count:
+	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $(or $(NETLIST),$(FLOW_BUILD)/6_scan_stitch.v)
+
+floorplan: $(call STAGE_DB,2_floorplan)
+
+$(FLOW_BUILD)/2_measure.json: $(SYNTH_DIR)/synth.v flow/measure.tcl flow/load.tcl
+	$(call PNR_STAGE,measure)
+
+$(FLOW_BUILD)/2_plan.tcl: $(FLOW_BUILD)/2_measure.json flow/floorplan.py $(PIN_ORDER)
+	python3 flow/floorplan.py $< $(PIN_ORDER) $@
+
+$(call STAGE_DB,2_floorplan): $(FLOW_BUILD)/2_plan.tcl flow/2_floorplan.tcl flow/reserve_tracks.tcl flow/check_stage.tcl $(FLOW_SDC)
+	$(call PNR_STAGE,2_floorplan)
+	$(call CHECK_LOG,2_floorplan)
+
+pdn: $(call STAGE_DB,3_pdn)
+
+$(call STAGE_DB,3_pdn): $(call STAGE_DB,2_floorplan) flow/3_pdn.tcl flow/check_stage.tcl
+	$(call PNR_STAGE,3_pdn)
+	$(call CHECK_LOG,3_pdn)
+
+scan-swap: $(call STAGE_DB,4_scan_swap)
+
+$(call STAGE_DB,4_scan_swap): $(call STAGE_DB,3_pdn) flow/4_scan_swap.tcl flow/check_stage.tcl
+	$(call PNR_STAGE,4_scan_swap)
+	$(call CHECK_LOG,4_scan_swap)
+
+global-place: $(call STAGE_DB,5_global_place)
+
+$(call STAGE_DB,5_global_place): $(call STAGE_DB,4_scan_swap) flow/5_global_place.tcl flow/padding.tcl
+	$(call PNR_STAGE,5_global_place)
+	$(call CHECK_LOG,5_global_place)
+
+scan-stitch: $(call STAGE_DB,6_scan_stitch)
+
+$(call STAGE_DB,6_scan_stitch): $(call STAGE_DB,5_global_place) flow/6_scan_stitch.tcl flow/padding.tcl flow/check_stage.tcl
+	$(call PNR_STAGE,6_scan_stitch)
+	$(call CHECK_LOG,6_scan_stitch)
+
+place: $(call STAGE_DB,7_detail_place) doc/figures/placed.png
+
+$(call STAGE_DB,7_detail_place): $(call STAGE_DB,6_scan_stitch) flow/7_detail_place.tcl flow/padding.tcl flow/vt_cap.tcl flow/path_groups.tcl
+	$(call PNR_STAGE,7_detail_place)
+	$(call CHECK_LOG,7_detail_place)
+	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $(FLOW_BUILD)/7_detail_place.def | tee $(FLOW_BUILD)/reports/7_vt_count.txt
+
+doc/figures/placed.png: $(call STAGE_DB,7_detail_place) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/placed_full.png openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail $(FLOW_BUILD)/picture.log; exit 1)
+	convert $(FLOW_BUILD)/placed_full.png -colors 8 $@
+	@echo "wrote $@ from $(FLOW_BUILD)/7_detail_place.def"
+
+equivalence: $(call STAGE_DB,6_scan_stitch)
+	$(EQUIV) $(FLOW_BUILD)/6_scan_stitch.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence $(FLOW_LIBS)
+
+equivalence-bad: $(call STAGE_DB,6_scan_stitch)
+	python3 flow/mutate_netlist.py $(FLOW_BUILD)/6_scan_stitch.v $(FLOW_BUILD)/6_scan_stitch_mutated.v
+	python3 flow/expect_failure.py env $(EQUIV) $(FLOW_BUILD)/6_scan_stitch_mutated.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence_bad $(FLOW_LIBS)
+
+check-constraints-bad: $(call STAGE_DB,7_detail_place)
+	python3 flow/expect_failure.py env BAD_CASE=unconstrained FLOW_STAGE=bad $(PNR) flow/bad_constraints.tcl
+	BAD_CASE=unmatched FLOW_STAGE=bad $(PNR) flow/bad_constraints.tcl > $(FLOW_BUILD)/bad_unmatched.log 2>&1
+	python3 flow/expect_failure.py python3 flow/check_log.py $(FLOW_BUILD)/bad_unmatched.log
+
+early: $(call STAGE_DB,7_detail_place)
+	signoff run signoff/mezz_enc.toml --early $(FLOW_BUILD)/7_detail_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
+	  status=$$?; tail -12 $(FLOW_BUILD)/early.log; exit $$status
+
+ci-flow: $(call STAGE_DB,7_detail_place)
+	$(MAKE) -f flow/Makefile check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count NETLIST=$(FLOW_BUILD)/7_detail_place.def
+	$(MAKE) -f flow/Makefile equivalence
+	$(MAKE) -f flow/Makefile early
+
+check-floorplan: $(call STAGE_DB,7_detail_place)
+	python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --def $(FLOW_BUILD)/7_detail_place.def --plan $(FLOW_BUILD)/2_plan.json --chains $(FLOW_BUILD)/6_scan_chains.json --sdc $(FUNC_SDC)
+
+check-floorplan-bad: $(call STAGE_DB,7_detail_place)
+	python3 flow/make_bad_def.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/bad
+	python3 flow/expect_failure.py python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --def $(FLOW_BUILD)/bad/unpadded.def --plan $(FLOW_BUILD)/2_plan.json --chains $(FLOW_BUILD)/6_scan_chains.json --sdc $(FUNC_SDC)
+	python3 flow/expect_failure.py python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --def $(FLOW_BUILD)/bad/flipped.def --plan $(FLOW_BUILD)/2_plan.json --chains $(FLOW_BUILD)/6_scan_chains.json --sdc $(FUNC_SDC)
+
+# Reserved tracks open in the LEF abstract of the placed design
+check-abstract: $(call STAGE_DB,7_detail_place) flow/abstract.tcl
+	ABSTRACT_SOURCE=$(FLOW_BUILD)/7_detail_place.odb ABSTRACT_LEF=$(FLOW_BUILD)/7_abstract.lef \
+	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(FLOW_BUILD)/7_abstract.log 2>&1 || (tail $(FLOW_BUILD)/7_abstract.log; exit 1)
+	python3 flow/check_abstract.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/7_abstract.lef
+
+check-abstract-bad: $(call STAGE_DB,7_detail_place) flow/abstract.tcl
+	mkdir -p $(FLOW_BUILD)/bad
+	ABSTRACT_KEEP_RESERVE=1 ABSTRACT_SOURCE=$(FLOW_BUILD)/7_detail_place.odb ABSTRACT_LEF=$(FLOW_BUILD)/bad/reserved.lef \
+	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(FLOW_BUILD)/bad_abstract.log 2>&1 || (tail $(FLOW_BUILD)/bad_abstract.log; exit 1)
+	python3 flow/expect_failure.py python3 flow/check_abstract.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/bad/reserved.lef
+
+clean:
+	rm -rf $(FLOW_BUILD)
+
+# Run one script in the flow's settings, for debugging
+pnr-script:
+	FLOW_STAGE=debug $(PNR) $(SCRIPT)

@@ -1,0 +1,7 @@
+run,record,num_cand,scan_chains,stage_reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,instances
+num_cand_3,num_cand_trials.rst,3,20,detailed placement,16.2,0.0,-5.1,0.0991,not routed,22156,52242
+num_cand_4,num_cand_trials.rst,4,20,detailed placement,-0.7,-0.7,-6.4,0.0988,not routed,23128,59109
+equivalence_first,equivalence_setup.rst,3,18,scan stitch,,,,,,,
+first_placement,first_placement.rst,3,18,detailed placement,15.4,0.0,-5.3,0.0991,not routed,22232,52874
+power_grid_stacks,power_grid_stacks.rst,,,power grid,,,,,,,
+abstract_reserved_tracks,abstract_reserved_tracks.rst,3,18,detailed placement (abstract),,,,,,,
