@@ -59,26 +59,30 @@ covers it. Runs of the testbench are named by their plusargs
      - The chain count is fixed with ``NUM_CAND`` after the first synthesis,
        with no chain over 650 flops.
      - the floorplan and scan check of the placed design (``make
-       check-floorplan``)
+       check-floorplan``): 18 chains of 561 to 610 flops
    * - R6
      - The padding query missed every scan flop, because their clock pin has
        the use CLOCK.
      - medium
      - The query counts every pin that is not a supply.
      - the floorplan and scan check, which fails on a layout without padding
+       (``make check-floorplan-bad``)
    * - R7
      - Shift-mode hold through the clock gates went unrepaired, because the
        timer passes no edge through a gate whose test enable is held at 1.
      - medium
      - The flow's own SDC leaves ``scan_en`` and ``test_mode`` free. Only the
        sign-off modes set them by case analysis.
-     - sign-off hold slack in the mode ``shift`` at the fast corner (after
-       routing)
+     - the placed design's timing reports in the flow's constraints, which
+       time paths from ``scan_en`` and ``test_mode`` (run
+       ``first_placement``), and, once routed, sign-off hold slack in the mode
+       ``shift`` at the fast corner
    * - R8
      - The cost of each further candidate was understated.
      - medium
      - ``NUM_CAND`` is set from the cell counts of the first synthesis.
-     - the run record of the first synthesis
+     - the run record ``num_cand_trials``: each candidate costs about 6,300
+       to 7,000 cells, and ``NUM_CAND = 3`` was chosen
    * - S1
      - After a core reset alone, the plan loaded the programmed set "as if a
        commit were pending", so a frame could start with a set that software
@@ -93,11 +97,14 @@ covers it. Runs of the testbench are named by their plusargs
        would be written into the LEF abstract as obstructions, so the chip
        router could use none of the reserved tracks.
      - high
-     - The reservation obstructions are deleted after detailed routing and
-       before the LEF abstract is written. The abstract's M6 and M7
-       obstructions are the block's own shapes, not a layer cover.
-     - planned: a check of the written LEF that every reserved track is open
-       (the LEF abstract is not written yet)
+     - The reservation obstructions are released before the LEF abstract is
+       written, and the abstract is written without bloat, so that its M6 and
+       M7 obstructions are the block's own shapes. With the obstructions kept
+       the abstract covered the whole of both layers, and with the default
+       bloat the via stacks' pads still covered 60 reserved tracks.
+     - ``make check-abstract`` on the placed design, and ``make
+       check-abstract-bad``, which keeps the obstructions and must fail (run
+       ``abstract_reserved_tracks``)
 
 Points raised without a failing case
 ------------------------------------

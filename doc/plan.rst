@@ -394,3 +394,127 @@ The measured figures are ``latency_cycles``, the largest latency over the
 slices of the workload run, and ``cycles_per_slice``, the cycles from the first
 to the last slice's first output word divided by the number of slices between
 them.
+
+Measured on the RTL, a slice's last coefficient leaves the transform 73 cycles
+after its last sample, its last cost entry follows 12 cycles later, the
+search ends 147 cycles after that and the first header word leaves 2 cycles
+later. The workload run of the testbench (``test=workload``) measures a
+latency of 236 cycles and 8,192 cycles a slice.
+
+Reference model
+---------------
+
+``model/mezz_enc.py`` computes, bit for bit, the words that the block sends for
+a sequence of samples and register writes, and ``model/slice_decoder.py``
+decodes a coded slice from the code syntax alone. ``model/make_cases.py``
+writes the testbench's vectors into ``tests/cases`` and decodes every slice it
+writes. ``model/README.rst`` gives the vector formats and the cases.
+
+Floorplan
+---------
+
+The block is laid out flat. Its outline is a rectangle twice as wide as it is
+tall, sized from the synthesized cell area at a starting utilization of 46%,
+with the macros counted in.
+
+=========================================  ===============
+Quantity                                   Value
+=========================================  ===============
+standard cells after synthesis             6,708 um2
+macros (4 x 33.25 x 84, 2 x 33.25 x 46.8)  14,284 um2
+core area at 46%                           45,635 um2
+core, snapped to rows and sites            302.40 x 151.20 um
+die (2.16 um margin)                       306.72 x 155.52 um
+starting utilization                       45.9%
+=========================================  ===============
+
+The outline follows the synthesized area until RTL freeze, when it is fixed.
+The coefficient macros stand across the west-to-east data flow, flush with the
+south edge of the core, and the cost macros flush with the north edge, so that
+no short row beside a macro goes without taps. Macros whose pins face a
+channel are mirrored (their pins are on the left edge in R0).
+
+==========  ================  ===========  ====================  =========================
+Macro       Master            Orientation  Lower left (um)       Role of the neighbourhood
+==========  ================  ===========  ====================  =========================
+u_coef0     fakeram7_256x256  MY           (90.882, 2.160)       bank A, pins east
+u_coef1     fakeram7_256x256  R0           (136.134, 2.160)      bank A, pins west
+u_coef2     fakeram7_256x256  MY           (183.600, 2.160)      bank B, pins east
+u_coef3     fakeram7_256x256  R0           (228.852, 2.160)      bank B, pins west
+u_cost0     fakeram7_64x256   MY           (90.882, 106.560)     cost table, pins east
+u_cost1     fakeram7_64x256   R0           (149.148, 106.560)    cost table, pins west
+==========  ================  ===========  ====================  =========================
+
+This gives a 12.0 um channel between the two macros of each bank, where the
+bank's staging word, read word and address counter are placed at the macro
+pins, a 14.2 um gap between the banks, a 25.0 um search channel between the
+cost macros, and a corridor of 20.4 um between the top of the coefficient row
+and the cost macros. M5 to M7 also cross the macros, which block only M1 to M4.
+Each macro has a halo of 1.08 um. The plan puts the pixel input and the
+transform in the west band, the lanes beside ``u_cost0``, the register block
+in the north-east under the AHB pins, and pass 2 and the packer in the east
+band next to the bitstream pins. No fence holds any unit: the placer arranges
+the logic by its connections to these pins and macros.
+
+Pins are placed from ``flow/pin_order.cfg``, which is handed off with the
+views: the pixel input on the west edge (M4), the bitstream on the east edge
+(M4), the clocks, resets, ``frame_sync`` and the AHB slave on the north edge
+(M5), and the test pins on the south edge (M5), clear of the macros.
+
+Manufacturability rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every master with five or more pins that are not supplies gets one site
+  (0.054 um) of placement padding on each side. The query counts the clock pin,
+  whose LEF use is CLOCK, so the scan flops are included.
+* Every fourth M6 and M7 track carries a routing obstruction over the whole
+  die (607 M6 and 1,198 M7 tracks on the current outline). The obstructions are
+  released before a LEF abstract is written, and the abstract is written
+  without bloat, so that the chip router sees the reserved tracks open.
+* Every clock net above the last buffer level is set to M5 to M7 once the
+  tree is built.
+
+Power plan
+----------
+
+=====  ==========  ========  ===========  ==============================================
+Layer  Direction   Width     Pitch        Role
+=====  ==========  ========  ===========  ==============================================
+M1     horizontal  0.018 um  row          rails along the cell rows
+M2     horizontal  0.018 um  row          rails, joined to M1
+M5     vertical    0.12 um   10.752 um    straps, also joined to the macros' M4 pins
+M8     horizontal  0.8 um    10.24 um     mesh
+M9     vertical    1.6 um    21.6 um      mesh and the block's supply pins
+=====  ==========  ========  ===========  ==============================================
+
+M6 and M7 carry no straps. Each crossing of an M5 and an M8 strap gets up to
+three single-cut via stacks (V5, V6, V7) whose M6 and M7 pads are one track
+wide and stand on free tracks, because the kit's wide via rules would leave an
+M6 pad taller than the three free tracks between two reserved ones. The M5
+pitch is 42 groups of four M7 tracks and the M8 pitch 40 groups of four M6
+tracks, so every stack lands between reserved tracks.
+
+The static IR drop must stay within 3% of the supply on each rail, with 12 mW
+for each 256x256 macro and 4 mW for each 64x256 macro, as estimates because the
+macro models are abstract.
+
+Clock plan
+----------
+
+``core_clk`` enters on the north edge and drives a tree through the clock gates
+of the register sets, the transform (one gate for each transpose entry), the
+lanes, the search, pass 2 and the packer. ``hclk`` enters beside it and drives
+a small tree in the north-east register block. Clock nets are estimated on M5,
+whose resistance is far below the platform's default estimate. Each SRAM clock
+pin is driven by its own last-level buffer beside the pin, and the macros are
+clocked ahead of the registers by a measured lead that pays their 50 ps input
+hold, so that hold is met by clock timing rather than by delay buffers on some
+1,600 macro inputs. Every clock net above the last buffer level is routed on
+M5 to M7. The tree is built in the clock-tree stage of the flow, after
+detailed placement.
+
+In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
+``test_mode`` at 1. There are 18 scan chains, stitched by location after
+global placement: 16 on ``core_clk`` and 2 on ``hclk``, none longer than 650
+flops and none crossing clocks. The reset synchronizers' flops stay out of the
+chains.

@@ -75,3 +75,29 @@ No clock tree, hold repair, routing, DRC, IR drop or parasitic timing yet. Hold
 at the FF corner and the shift mode's hold through the clock gates wait for the
 clock tree. The sign-off lock check was not applicable in the scratch project
 that held the widened RTL.
+
+Rerun on the committed RTL
+--------------------------
+
+The same flow was run again from an empty build folder on the committed RTL
+(NUM_CAND = 3, 18 scan chains, the DC predictor without an out-of-range
+index), as CI runs it (``make ci-flow``, 5.5 minutes on 8 threads).
+
+=======================================  ====================================
+Figure                                   Value
+=======================================  ====================================
+Placed instances                         52,450 (52,444 cells, 6 macros)
+Utilization, area                        49%, 22,207 um2
+Setup WNS, TNS at SS (ideal clocks)      +18.6 ps, 0 ps
+Hold WNS at SS (ideal clocks)            -6.4 ps, not yet repaired
+Global placement overflow                0.0993
+SLVT share                               5.98% (cap 28%)
+Scan chains                              18, 561 to 610 flops
+Floorplan and scan check                 all items pass
+Equivalence                              exit 0 with x values of the RTL free
+Early sign-off                           lock, placement, constrained, sdc, exceptions pass
+=======================================  ====================================
+
+The worst core paths are now the search multiplier (``u_lambda_search.capture_odd`` to
+``u_lambda_search.product``, +18.6 ps) and the column transform multiplier
+(``u_dct_col.folded`` to ``u_dct_col.product``, +20.6 ps).

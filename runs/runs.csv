@@ -5,3 +5,5 @@ equivalence_first,equivalence_setup.rst,3,18,scan stitch,,,,,,,
 first_placement,first_placement.rst,3,18,detailed placement,15.4,0.0,-5.3,0.0991,not routed,22232,52874
 power_grid_stacks,power_grid_stacks.rst,,,power grid,,,,,,,
 abstract_reserved_tracks,abstract_reserved_tracks.rst,3,18,detailed placement (abstract),,,,,,,
+ci_placement,first_placement.rst,3,18,detailed placement,18.6,0.0,-6.4,0.0993,not routed,22207,52450
+mutants_nc3,mutants.rst,3,18,rtl,,,,,,,
