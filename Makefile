@@ -3,11 +3,12 @@
 .DEFAULT_GOAL := all
 
 include flow/Makefile
+include flow/checks.mk
 include tb/bench.mk
 
 SIGNOFF_CONFIG = signoff/mezz_enc.toml
 
-.PHONY: all ci model-test cases signoff-function
+.PHONY: all ci model-test cases signoff-function signoff
 
 all: flow-all
 
@@ -24,3 +25,15 @@ signoff-function:
 
 # Continuous integration
 ci: model-test signoff-function ci-flow
+
+# Whole sign-off of the routed block, with the project's own checks
+# Every check runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	status=0; \
+	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
+	$(MAKE) xcheck NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
+	$(MAKE) rule-check ROUTED=1 DEF=$(FLOW_BUILD)/10_final.def || status=1; \
+	$(MAKE) slvt-count NETLIST=$(FLOW_BUILD)/10_final.def || status=1; \
+	$(MAKE) check-routed || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	exit $$status

@@ -25,14 +25,21 @@ SS_LIBS = $(foreach vt,$(VT_TAGS),\
   $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
   $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+FF_LIBS = $(foreach vt,$(VT_TAGS),\
+  $(KIT_LIB)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib)
 MACRO_NAMES = fakeram7_256x256 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(KIT_LIB)/$(macro).lib)
 TECH_LEF = $(KIT_LEF)/asap7_tech_1x_201209.lef
 CELL_LEFS = $(foreach vt,$(VT_TAGS),$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),$(KIT_LEF)/$(macro).lef)
 FLOW_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+FLOW_FF_LIBS = $(FF_LIBS) $(MACRO_LIBS)
 FLOW_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-export PLATFORM_DIR FLOW_LIBS FLOW_LEFS
+export PLATFORM_DIR FLOW_LIBS FLOW_FF_LIBS FLOW_LEFS
 
 # Constraints
 FUNC_SDC = constraints/mezz_enc_func.sdc
@@ -67,11 +74,20 @@ PLACE_DENSITY = 0.62
 SLVT_FLOW_PCT = 27
 export PLACE_DENSITY SLVT_FLOW_PCT
 
+# Clock tree settings
+# Times are in ps, as in the constraints.
+CTS_MAX_SKEW = 30
+CTS_SINK_SLEW = 80
+SRAM_CLOCK_LEAD = 60
+HOLD_MARGIN = 10
+SRAM_TAP_REACH = 100
+export CTS_MAX_SKEW CTS_SINK_SLEW SRAM_CLOCK_LEAD SRAM_TAP_REACH HOLD_MARGIN
+
 STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place ci-flow equivalence equivalence-bad early \
+.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -135,6 +151,64 @@ doc/figures/placed.png: $(call STAGE_DB,7_detail_place) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/placed_full.png openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail $(FLOW_BUILD)/picture.log; exit 1)
 	convert $(FLOW_BUILD)/placed_full.png -colors 8 $@
 	@echo "wrote $@ from $(FLOW_BUILD)/7_detail_place.def"
+
+cts: $(call STAGE_DB,8_cts)
+
+$(call STAGE_DB,8_cts): $(call STAGE_DB,7_detail_place) flow/8_cts.tcl flow/load.tcl $(PNR_REPAIR_SETTINGS) $(PNR_NET_LAYERS) flow/test_pin_setup.tcl flow/clock_layers.tcl flow/padding.tcl flow/vt_cap.tcl flow/path_groups.tcl $(FLOW_SDC)
+	$(call PNR_STAGE,8_cts)
+	$(call CHECK_LOG,8_cts)
+	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $(FLOW_BUILD)/8_cts.def | tee $(FLOW_BUILD)/reports/8_vt_count.txt
+
+route: $(call STAGE_DB,9_route)
+
+$(call STAGE_DB,9_route): $(call STAGE_DB,8_cts) flow/9_route.tcl flow/load.tcl $(PNR_WIRING_CHECK) $(PNR_NET_LAYERS) flow/stack_pads.tcl flow/test_pin_setup.tcl flow/clock_layers.tcl flow/padding.tcl flow/vt_cap.tcl
+	$(call PNR_STAGE,9_route)
+	$(call CHECK_LOG,9_route)
+
+final: $(call STAGE_DB,10_final) final-timing $(FLOW_BUILD)/10_final.gds doc/figures/routed.png
+
+$(call STAGE_DB,10_final): $(call STAGE_DB,9_route) flow/10_final.tcl flow/test_pin_setup.tcl flow/clock_layers.tcl
+	$(call PNR_STAGE,10_final)
+	$(call CHECK_LOG,10_final)
+
+# GDS
+# The SRAM macros have only LEF views in the kit, so they stay abstracts with their LEF pins.
+GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ABSTRACT = fakeram7_.*
+
+$(FLOW_BUILD)/10_final.gds: $(call STAGE_DB,10_final) flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd def=$(FLOW_BUILD)/10_final.def -rd gds=$@ -rd lefs="$(FLOW_LEFS)" \
+	  -rd cells="$(GDS_CELLS)" -rd tech=$(KLAYOUT_TECH) -rd abstract='$(GDS_ABSTRACT)' > $(FLOW_BUILD)/10_gds.log 2>&1 \
+	  || (tail $(FLOW_BUILD)/10_gds.log; rm -f $@; exit 1)
+	@grep -E "FAIL|abstracts|wrote" $(FLOW_BUILD)/10_gds.log
+
+doc/figures/routed.png: $(call STAGE_DB,10_final) flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/routed_full.png openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail $(FLOW_BUILD)/routed_picture.log; exit 1)
+	convert $(FLOW_BUILD)/routed_full.png -colors 8 $@
+	@echo "wrote $@ from $(FLOW_BUILD)/10_final.def"
+
+# Padding, reserved tracks, pins and chains on the routed layout
+check-routed: $(call STAGE_DB,10_final)
+	python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --def $(FLOW_BUILD)/10_final.def --plan $(FLOW_BUILD)/2_plan.json --chains $(FLOW_BUILD)/6_scan_chains.json --sdc $(FUNC_SDC)
+	@cat $(FLOW_BUILD)/reports/10_clock_layers.rpt | head -1
+
+# Routed sign-off of slack and electrical limits
+LAYOUT_SIGNOFF_CONFIG ?= signoff/mezz_enc.toml
+
+signoff-layout: $(FLOW_BUILD)/10_final.gds
+	signoff run $(LAYOUT_SIGNOFF_CONFIG) --only slack,electrical --out build/signoff_slack
+
+# Routed timing, each mode and corner in a session of its own
+CORNER_TIMING = CORNER_NAME=$(1)_$(2) CORNER_SDC=$(3) CORNER_LIBS="$(4) $(MACRO_LIBS)" FLOW_STAGE=timing \
+  $(PNR) flow/corner_timing.tcl > $(FLOW_BUILD)/10_timing_$(1)_$(2).log 2>&1 || (tail $(FLOW_BUILD)/10_timing_$(1)_$(2).log; exit 1)
+
+final-timing: $(call STAGE_DB,10_final) flow/corner_timing.tcl
+	@$(call CORNER_TIMING,func,ss,$(FUNC_SDC),$(SS_LIBS))
+	@$(call CORNER_TIMING,func,ff,$(FUNC_SDC),$(FF_LIBS))
+	@$(call CORNER_TIMING,shift,ss,$(SHIFT_SDC),$(SS_LIBS))
+	@$(call CORNER_TIMING,shift,ff,$(SHIFT_SDC),$(FF_LIBS))
+	@grep -h -E "^(func|shift)_" $(FLOW_BUILD)/10_timing_*.log
 
 equivalence: $(call STAGE_DB,6_scan_stitch)
 	$(EQUIV) $(FLOW_BUILD)/6_scan_stitch.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence $(FLOW_LIBS)

@@ -177,6 +177,9 @@ def main():
         master = lef["macros"].get(comp["master"])
         if master is None or not master["class"].startswith("CORE") or comp["x"] is None:
             continue
+        # Fill and decap cells (CORE SPACER) take the padding sites of a routed layout and have no signal pins.
+        if master["class"] == "CORE SPACER":
+            continue
         by_row.setdefault(round(comp["y"], 3), []).append((comp["x"], comp["x"] + master["width"], comp["master"], name))
     short, checked = 0, 0
     for cells in by_row.values():

@@ -43,6 +43,13 @@ while {[llength $frontier]} {
   set frontier [concat $frontier $next]
 }
 set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Hold the upper nets by name
+# The clock layer range alone leaves nets into clock gates on the signal
+# layers, because the router counts a gate's clock pin as a sink.
+if {[info exists ::env(PNR_NET_LAYERS)]} {
+  source $::env(PNR_NET_LAYERS)
+}
 file mkdir $build/reports
 set out [open $build/reports/clock_upper_nets.txt w]
 puts $out [join $upper "\n"]

@@ -7,3 +7,13 @@ power_grid_stacks,power_grid_stacks.rst,,,power grid,,,,,,,
 abstract_reserved_tracks,abstract_reserved_tracks.rst,3,18,detailed placement (abstract),,,,,,,
 ci_placement,first_placement.rst,3,18,detailed placement,18.6,0.0,-6.4,0.0993,not routed,22207,52450
 mutants_nc3,mutants.rst,3,18,rtl,,,,,,,
+cts_first,clock_tree_first.rst,3,18,clock tree,-141.5,-127251,11.3,,not routed,,53728
+cts_timed_taps,clock_tree_first.rst,3,18,clock tree,25.4,0.0,10.8,,not routed,,
+route_first,first_route.rst,3,18,detailed route,23.1,0.0,16.8,0,5130,,
+route_stack_pads,first_route.rst,3,18,detailed route,23.1,0.0,16.8,0,0,,
+hold_ss_only,hold_fast_corner.rst,3,18,final,28.6,0.0,-1.8,0,0,,
+hold_two_corners_20,hold_fast_corner.rst,3,18,final,31.2,0.0,6.9,0,0,,
+hold_two_corners_10,hold_fast_corner.rst,3,18,final,31.1,0.0,-0.8,0,0,,
+hold_extracted,hold_fast_corner.rst,3,18,final,31.1,0.0,12.7,0,0,22474,55136
+routed_signoff,routed_signoff.rst,3,18,final (GDS),37.9,0.0,13.0,0,0,22488,55245
+routed_decks,routed_signoff.rst,3,18,final (GDS),37.9,0.0,13.0,0,296,22488,55245

@@ -2,11 +2,11 @@ include = "signoff/mezz_enc.limits.toml"
 design = "design.json"
 patience = 3
 
-# Netlist of synthesis and the placed layout; the routed database and GDS
-# replace def and join gds once routing is in the flow.
+# Netlist of synthesis, routed layout and GDS
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/7_detail_place.def"
+def = "build/flow/10_final.def"
+gds = "build/flow/10_final.gds"
 
 # The core reset into its synchronizer, functional mode only, because
 # test_mode bypasses the synchronizer in shift. hresetn needs no entry: the
@@ -49,3 +49,22 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Commit handshake, sticky clears and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.commit_request", "u_ahb_regs.dropped_clear_request", "u_ahb_regs.truncated_clear_request", "u_reg_sets.commit_ack", "u_reg_sets.core_defaults", "u_reg_sets.dropped", "u_reg_sets.dropped_clear_seen", "u_reg_sets.load_busy", "u_reg_sets.truncated", "u_reg_sets.truncated_clear_seen"]
+reason = "four-phase handshakes and level status flags, each through its own two-flop enc_sync"
+
+# Programmed set into the lane set
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.budget_word", "u_ahb_regs.g_scale[*].scale_value", "u_ahb_regs.g_weight[*].luma_value", "u_ahb_regs.g_weight[*].chroma_value"]
+to = ["u_reg_sets.lane_budget_store", "u_reg_sets.lane_scale_store", "u_reg_sets.lane_luma_store", "u_reg_sets.lane_chroma_store"]
+reason = "software can change the programmed set only while no commit is pending and no load is outstanding, and the lane set loads only on a load armed by the synchronized commit request"
+
+# Unread bus input
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] decides whether a transfer starts"

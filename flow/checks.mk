@@ -1,0 +1,49 @@
+# Scan, four-state and rule checks of the layout
+
+FLOW_BUILD ?= build/flow
+CHECKS_BUILD ?= build/checks
+CHECK_NETLIST = $(or $(NETLIST),$(FLOW_BUILD)/7_detail_place.v)
+CHECK_CHAINS = $(or $(CHAINS),$(FLOW_BUILD)/6_scan_chains.json)
+CHECK_DEF = $(or $(DEF),$(FLOW_BUILD)/7_detail_place.def)
+RULE_REPORT ?= $(FLOW_BUILD)/rule_check.txt
+RULE_LEFS = $(or $(FLOW_LEFS),$(error FLOW_LEFS is not set))
+RULE_MODE = $(if $(ROUTED),--routed) $(if $(RESERVE_DEF),--reserve-def $(RESERVE_DEF))
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad rule-check rule-check-bad
+
+# Scan shift through every chain
+scan-sim:
+	env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/scan
+
+scan-sim-bad:
+	mkdir -p $(CHECKS_BUILD)/bad
+	python3 tests/scan/swap_links.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/swapped_links.v
+	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECKS_BUILD)/bad/swapped_links.v $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/scan_swapped
+	@sed -n '/^chain     clock/,/SCAN /p' $(CHECKS_BUILD)/bad/scan_swapped/scan_sim.log | grep -v ' pass$$'
+	python3 tests/scan/wrong_length.py $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/wrong_length.json
+	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/wrong_length.json $(CHECKS_BUILD)/bad/scan_length
+	@sed -n '/^chain     clock/,/SCAN /p' $(CHECKS_BUILD)/bad/scan_length/scan_sim.log | grep -v ' pass$$'
+
+# Four-state run from X through both resets
+xcheck:
+	env $(XCHECK) $(CHECK_NETLIST) $(CHECKS_BUILD)/xcheck
+
+xcheck-bad:
+	mkdir -p $(CHECKS_BUILD)/bad
+	python3 tests/netlist/cut_reset.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/cut_reset.v
+	python3 flow/expect_failure.py env $(XCHECK) $(CHECKS_BUILD)/bad/cut_reset.v $(CHECKS_BUILD)/bad/xcheck_cut
+	@sed -n '/^    output     clock/,/XCHECK /p' $(CHECKS_BUILD)/bad/xcheck_cut/xcheck.log
+
+# Manufacturability rules
+# Give ROUTED=1 for a routed layout, and RESERVE_DEF for one whose track obstructions were released.
+rule-check:
+	python3 flow/check_rules.py $(RULE_MODE) --def $(CHECK_DEF) --lef $(RULE_LEFS) --out $(RULE_REPORT)
+
+# Bad copies of the placed layout, whose gaps are not yet taken by fill
+rule-check-bad:
+	mkdir -p $(CHECKS_BUILD)/bad
+	python3 flow/bad_rule_defs.py $(FLOW_BUILD)/7_detail_place.def $(CHECKS_BUILD)/bad --lef $(RULE_LEFS)
+	python3 flow/expect_failure.py python3 flow/check_rules.py --def $(CHECKS_BUILD)/bad/unpadded.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_unpadded.txt
+	python3 flow/expect_failure.py python3 flow/check_rules.py --def $(CHECKS_BUILD)/bad/reserved_wire.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_reserved_wire.txt
+	python3 flow/expect_failure.py python3 flow/check_rules.py --routed --def $(FLOW_BUILD)/7_detail_place.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_unrouted.txt
+	@grep -h -A2 -E '^5\([abc]\) first' $(CHECKS_BUILD)/bad/rule_unpadded.txt $(CHECKS_BUILD)/bad/rule_reserved_wire.txt $(CHECKS_BUILD)/bad/rule_unrouted.txt
