@@ -59,24 +59,25 @@ covers it. Runs of the testbench are named by their plusargs
      - The chain count is fixed with ``NUM_CAND`` after the first synthesis,
        with no chain over 650 flops.
      - the floorplan and scan check of the placed design (``make
-       check-floorplan``): 18 chains of 561 to 610 flops
+       check-floorplan``): 18 chains of 561 to 610 flops, and the scan shift
+       simulation through every chain of the routed netlist (``make
+       scan-sim``, run ``signoff_full``)
    * - R6
      - The padding query missed every scan flop, because their clock pin has
        the use CLOCK.
      - medium
      - The query counts every pin that is not a supply.
      - the floorplan and scan check, which fails on a layout without padding
-       (``make check-floorplan-bad``)
+       (``make check-floorplan-bad``), and the rule check on the routed
+       layout: 0 missing sides of 24,977 padded cells (run ``signoff_full``)
    * - R7
      - Shift-mode hold through the clock gates went unrepaired, because the
        timer passes no edge through a gate whose test enable is held at 1.
      - medium
      - The flow's own SDC leaves ``scan_en`` and ``test_mode`` free. Only the
        sign-off modes set them by case analysis.
-     - the placed design's timing reports in the flow's constraints, which
-       time paths from ``scan_en`` and ``test_mode`` (run
-       ``first_placement``), and, once routed, sign-off hold slack in the mode
-       ``shift`` at the fast corner
+     - sign-off hold slack in the mode ``shift`` at the fast corner, +13.0 ps
+       (run ``signoff_full``)
    * - R8
      - The cost of each further candidate was understated.
      - medium

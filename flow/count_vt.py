@@ -35,10 +35,13 @@ def main():
     reader = masters_from_def if args.netlist.endswith(".def") else masters_from_verilog
     counts = Counter()
     other = Counter()
+    fill = 0
     try:
         for master in reader(text):
             match = CELL.search(master)
-            if match:
+            if master.startswith(("FILLER", "DECAP")):
+                fill += 1
+            elif match:
                 counts[FLAVOURS[match.group(1)]] += 1
             elif master not in ("module", "input", "output", "wire", "assign"):
                 other[master] += 1
@@ -47,7 +50,7 @@ def main():
     total = sum(counts.values())
     if total == 0:
         sys.exit(f"FAIL {args.netlist}: no standard cells found")
-    print(f"read {args.netlist}: {total} standard cells, {sum(other.values())} other instances")
+    print(f"read {args.netlist}: {total} standard cells, {sum(other.values())} other instances, {fill} fill and decap cells left out")
     for flavour in ("LVT", "RVT", "SLVT", "SRAM"):
         print(f"  {flavour:5s} {counts[flavour]:7d} {100.0 * counts[flavour] / total:6.2f}%")
     share = 100.0 * counts["SLVT"] / total

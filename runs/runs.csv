@@ -17,3 +17,4 @@ hold_two_corners_10,hold_fast_corner.rst,3,18,final,31.1,0.0,-0.8,0,0,,
 hold_extracted,hold_fast_corner.rst,3,18,final,31.1,0.0,12.7,0,0,22474,55136
 routed_signoff,routed_signoff.rst,3,18,final (GDS),37.9,0.0,13.0,0,0,22488,55245
 routed_decks,routed_signoff.rst,3,18,final (GDS),37.9,0.0,13.0,0,296,22488,55245
+signoff_full,signoff_full.rst,3,18,final (GDS),37.9,0.0,13.0,0,296,22312,55245
