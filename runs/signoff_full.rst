@@ -61,8 +61,9 @@ synchronized reset. It is listed in ``signoff/pending``.
 comes from the macros' LEF pins (see ``routed_signoff``). Listed in
 ``signoff/pending``.
 
-*Record.* The figures were recorded by a second whole run with ``--record``,
-and ``runs/signoff.csv`` is committed with it.
+*Record.* A second whole run with ``--record`` (``build/signoff_record``)
+gave the same figures and the same two failing checks, and wrote
+``runs/signoff.csv``, which is committed.
 
 Own checks
 ----------
