@@ -65,6 +65,10 @@ comes from the macros' LEF pins (see ``routed_signoff``). Listed in
 gave the same figures and the same two failing checks, and wrote
 ``runs/signoff.csv``, which is committed.
 
+Once ``signoff/pending`` listed them, a run of ``--only crossings,drc``
+(``build/signoff_pending_check``) read both checks as OPEN, with each failing
+item matched by its row.
+
 Own checks
 ----------
 
