@@ -141,9 +141,15 @@ A slice truncated or dropped after that sets it again.
 Resets
 ------
 
-Each reset is active low and enters through a reset synchronizer, which
-asserts at once and releases on its own clock. ``hresetn`` is released by
-the fabric on ``hclk``.
+Each reset is active low and enters through a reset synchronizer on its own
+clock. ``core_rst_n`` enters a two-flop synchronizer as data: counting the
+rising edges of ``core_clk`` that sample it at 0, the core's registers take
+their reset values from the third edge on, samples at the first two edges are
+taken as before the reset, words may leave up to the third edge, and
+``bs_valid`` and ``frame_sync`` are 0 from the fourth. The core's registers
+reset synchronously, and their clock gates open from the synchronizer's last
+flop, never from ``core_rst_n`` itself. The ``hresetn`` synchronizer asserts
+at once and releases on ``hclk``; the fabric releases ``hresetn`` on ``hclk``.
 
 .. list-table::
    :header-rows: 1

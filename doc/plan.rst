@@ -520,5 +520,21 @@ into an SRAM is +98 ps with no delay buffer at a macro input.
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
 ``test_mode`` at 1. There are 18 scan chains, stitched by location after
 global placement: 16 on ``core_clk`` and 2 on ``hclk``, none longer than 650
-flops and none crossing clocks. The reset synchronizers' flops stay out of the
-chains.
+flops and none crossing clocks. The ``hresetn`` synchronizer's flops, which
+the reset clears asynchronously, stay out of the chains. The ``core_rst_n``
+synchronizer takes the reset as data, so its flops are scan flops, and no
+chain ends on its first stage.
+
+Resets
+------
+
+``core_rst_n`` enters a two-flop synchronizer on ``core_clk`` as data, and
+only that chain sees it; the core's registers reset synchronously from the
+chain's last flop. Every clock gate in the core opens during reset through an
+enable term from that flop, so the gated registers take their reset values on
+the same edge as the free-running ones, and ``core_rst_n`` reaches no clock
+gate without a flip-flop between. The reset therefore takes two edges to act,
+as the interface specification's section on resets gives. ``hresetn`` is an
+``hclk`` input released by the fabric on ``hclk``; its synchronizer clears at
+once and releases on the second edge. In ``test_mode`` both synchronizers are
+bypassed, so the tester drives the registers' resets directly.

@@ -47,7 +47,9 @@ module mezz_enc #(
   logic rst_n;
   logic bus_rst_n;
 
-  enc_reset_sync u_core_reset_sync (
+  enc_reset_sync #(
+    .ASYNC_ASSERT(1'b0)
+  ) u_core_reset_sync (
     .clk(core_clk),
     .rst_in_n(core_rst_n),
     .test_mode(test_mode),

@@ -166,6 +166,7 @@ module mezz_enc_tb;
   // Core-side monitor state
   longint core_edge = 0;
   int     reset_edges = 0;
+  localparam int RESET_TAKES = 3;  // edges that sample core_rst_n at 0 before the outputs stop
   int     since_release = 0;
   bit     core_armed = 0;
   bit     in_frame = 0;
@@ -334,11 +335,13 @@ module mezz_enc_tb;
       slice_fill = 0;
       sync_due1 = 0;
       sync_due2 = 0;
-      if (reset_edges == 1 && core_armed) begin
+      // The core takes core_rst_n through a two-flop synchronizer, so words
+      // may still leave at the first three edges that sample the reset.
+      if (reset_edges <= RESET_TAKES && core_armed) begin
         if (bs_valid === 1'b1) take_word();
       end
-      else if (reset_edges >= 2) begin
-        if (reset_edges == 2) begin
+      else if (reset_edges > RESET_TAKES) begin
+        if (reset_edges == RESET_TAKES + 1) begin
           abandon_slice();
           truncated_since_clear = 0;
         end
@@ -348,6 +351,9 @@ module mezz_enc_tb;
       end
     end
     else begin
+      // The specification's minimum is 4 core_clk cycles; a shorter pulse is a bench error
+      if (reset_edges > 0 && reset_edges < 4)
+        fail($sformatf("core reset of %0d edges, below the 4-cycle minimum", reset_edges));
       reset_edges = 0;
       since_release++;
       if (core_armed) begin
@@ -1249,7 +1255,7 @@ module mezz_enc_tb;
     @(negedge core_clk);
     core_rst_n = 0;
     pix_valid = 0;
-    repeat (3) @(negedge core_clk);
+    repeat (4) @(negedge core_clk);
     hazard_epoch++;
     core_rst_n = 1;
     pix_valid = 1;
