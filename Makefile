@@ -19,9 +19,9 @@ model-test:
 cases:
 	python3 model/make_cases.py
 
-# Sign-off of the bench and mutants, each run in its own folder
+# Sign-off of the bench, coverage (from RTL freeze on) and mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
 
 # Continuous integration
 ci: model-test signoff-function ci-flow

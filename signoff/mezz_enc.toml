@@ -15,7 +15,7 @@ gds = "build/flow/10_final.gds"
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset, asserted at once and released on core_clk by enc_reset_sync"
+reason = "asynchronous reset, taken as data by the two-flop chain of u_core_reset_sync on core_clk; the core resets synchronously from its last flop"
 
 [[crossing]]
 scheme = "other"
@@ -68,3 +68,14 @@ reason = "software can change the programmed set only while no commit is pending
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] decides whether a transfer starts"
+
+# Outline frozen at RTL freeze: 46% utilization at 2:1 gave the die
+[[goal]]
+figure = "die_width_um"
+min = 306.72
+max = 306.72
+
+[[goal]]
+figure = "die_height_um"
+min = 155.52
+max = 155.52
