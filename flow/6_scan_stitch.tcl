@@ -56,8 +56,35 @@ foreach inst [$block getInsts] {
 }
 
 # Mark synchronizer first stages
-# A flop whose D input cone, within a few gates, holds a flop of another clock
-# is taken as a first stage, and no chain may end on one.
+# A flop whose D input cone, within a few gates, holds a flop of another clock,
+# or whose D an asynchronous input port (the core reset) drives through
+# buffers alone, is taken as a first stage, and no chain may end on one.
+set async_ports $::env(SCAN_ASYNC_PORTS)
+
+# True when D is driven by such a port directly or through buffers
+proc takes_async_port {inst} {
+  global async_ports
+  set net [[$inst findITerm D] getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    foreach bterm [$net getBTerms] {
+      if {[lsearch -exact $async_ports [$bterm getName]] >= 0} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc foreign_sources {inst clock depth} {
   global domain_of
   set found 0
@@ -97,7 +124,7 @@ proc foreign_sources {inst clock depth} {
 set first_stages {}
 dict for {clock insts} $flops {
   foreach inst $insts {
-    if {[foreign_sources $inst $clock 4]} {
+    if {[takes_async_port $inst] || [foreign_sources $inst $clock 4]} {
       dict set first_stages [$inst getName] 1
     }
   }

@@ -57,7 +57,9 @@ export SYNTH_DONT_USE
 UTILIZATION_PCT = 46
 ASPECT = 2.0
 PIN_ORDER = flow/pin_order.cfg
-export UTILIZATION_PCT ASPECT PIN_ORDER
+# Core frozen at RTL freeze, as 46% utilization at 2:1 gave it (die 306.72 x 155.52 um with the 2.16 um margin)
+FROZEN_CORE = 302.4 151.2
+export UTILIZATION_PCT ASPECT PIN_ORDER FROZEN_CORE
 
 # Grid settings
 RESERVE_PHASE = 2
@@ -66,7 +68,9 @@ export RESERVE_PHASE
 # Scan settings
 SCAN_MAX_LENGTH = 650
 SCAN_FABRIC_COUNT = 2
-export SCAN_MAX_LENGTH SCAN_FABRIC_COUNT
+# Asynchronous inputs that enter a synchronizer as data: no chain ends on the flop that takes one
+SCAN_ASYNC_PORTS = core_rst_n
+export SCAN_MAX_LENGTH SCAN_FABRIC_COUNT SCAN_ASYNC_PORTS
 
 # Placement settings
 # Repair may add SLVT cells up to a point under the limit, leaving room for the clock tree and hold buffers.
@@ -172,7 +176,7 @@ $(call STAGE_DB,10_final): $(call STAGE_DB,9_route) flow/10_final.tcl flow/test_
 	$(call CHECK_LOG,10_final)
 
 # GDS
-# The SRAM macros have only LEF views in the kit, so they stay abstracts with their LEF pins.
+# The SRAM macros have only LEF views in the kit, so they stay empty black boxes of their outline, as in the stock flow.
 GDS_CELLS = $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
 GDS_ABSTRACT = fakeram7_.*
@@ -181,7 +185,7 @@ $(FLOW_BUILD)/10_final.gds: $(call STAGE_DB,10_final) flow/gds_merge.py
 	klayout -zz -r flow/gds_merge.py -rd def=$(FLOW_BUILD)/10_final.def -rd gds=$@ -rd lefs="$(FLOW_LEFS)" \
 	  -rd cells="$(GDS_CELLS)" -rd tech=$(KLAYOUT_TECH) -rd abstract='$(GDS_ABSTRACT)' > $(FLOW_BUILD)/10_gds.log 2>&1 \
 	  || (tail $(FLOW_BUILD)/10_gds.log; rm -f $@; exit 1)
-	@grep -E "FAIL|abstracts|wrote" $(FLOW_BUILD)/10_gds.log
+	@grep -E "FAIL|black boxes|wrote" $(FLOW_BUILD)/10_gds.log
 
 doc/figures/routed.png: $(call STAGE_DB,10_final) flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/routed_full.png openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail $(FLOW_BUILD)/routed_picture.log; exit 1)
@@ -209,6 +213,37 @@ final-timing: $(call STAGE_DB,10_final) flow/corner_timing.tcl
 	@$(call CORNER_TIMING,shift,ss,$(SHIFT_SDC),$(SS_LIBS))
 	@$(call CORNER_TIMING,shift,ff,$(SHIFT_SDC),$(FF_LIBS))
 	@grep -h -E "^(func|shift)_" $(FLOW_BUILD)/10_timing_*.log
+
+# Hand-off views of the routed block
+# GDS, LEF abstract, a timing model at SS and at FF (each in a session of its
+# own, from the functional constraints without set_driving_cell), netlist,
+# SPEF, the constraints of both modes, the pin order and the rule-check report.
+HANDOFF = build/handoff
+HANDOFF_RULES = $(FLOW_BUILD)/reports/10_rule_check.txt
+HANDOFF_MODEL = mkdir -p $(HANDOFF)/work && sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/func_model.sdc && \
+  CORNER_LIBS="$(2) $(MACRO_LIBS)" MODEL_SDC=$(HANDOFF)/work/func_model.sdc MODEL_NAME=$(DESIGN_TOP)_$(1) \
+  MODEL_LIB=$(HANDOFF)/$(DESIGN_TOP)_$(1).lib FLOW_STAGE=model_$(1) $(PNR) flow/timing_model.tcl > $(HANDOFF)/work/model_$(1).log 2>&1 \
+  || (tail $(HANDOFF)/work/model_$(1).log; exit 1)
+HANDOFF_SDC_MODE = CORNER_LIBS="$(SS_LIBS) $(MACRO_LIBS)" MODE_SDC=$(2) HANDOFF_SDC=$(HANDOFF)/$(DESIGN_TOP)_$(1).sdc \
+  FLOW_STAGE=sdc_$(1) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/work/sdc_$(1).log 2>&1 || (tail $(HANDOFF)/work/sdc_$(1).log; exit 1)
+
+.PHONY: handoff
+handoff: final flow/timing_model.tcl flow/handoff_sdc.tcl flow/abstract.tcl
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/work
+	cp $(FLOW_BUILD)/10_final.gds $(HANDOFF)/$(DESIGN_TOP).gds
+	cp $(FLOW_BUILD)/10_final.v $(HANDOFF)/$(DESIGN_TOP).v
+	cp $(FLOW_BUILD)/10_final.spef $(HANDOFF)/$(DESIGN_TOP).spef
+	cp $(PIN_ORDER) $(HANDOFF)/pin_order.cfg
+	ABSTRACT_SOURCE=$(FLOW_BUILD)/10_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN_TOP).lef \
+	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(HANDOFF)/work/abstract.log 2>&1 || (tail $(HANDOFF)/work/abstract.log; exit 1)
+	python3 flow/check_abstract.py $(FLOW_BUILD)/10_final.def $(HANDOFF)/$(DESIGN_TOP).lef
+	@$(call HANDOFF_MODEL,ss,$(SS_LIBS))
+	@$(call HANDOFF_MODEL,ff,$(FF_LIBS))
+	@$(call HANDOFF_SDC_MODE,func,$(FUNC_SDC))
+	@$(call HANDOFF_SDC_MODE,shift,$(SHIFT_SDC))
+	python3 flow/check_rules.py --routed --def $(FLOW_BUILD)/10_final.def --lef $(FLOW_LEFS) --out $(HANDOFF)/rule_check.txt || true
+	python3 flow/handoff_list.py $(HANDOFF)
 
 equivalence: $(call STAGE_DB,6_scan_stitch)
 	$(EQUIV) $(FLOW_BUILD)/6_scan_stitch.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence $(FLOW_LIBS)

@@ -2,6 +2,7 @@
 """mezz_enc floorplan and pin plan."""
 import json
 import math
+import os
 import re
 import sys
 
@@ -81,15 +82,28 @@ def main():
     aspect = float(__import__("os").environ.get("ASPECT", "2.0"))
 
     # Size the core
+    # From RTL freeze on the core is the frozen one, and the utilization that
+    # the measured cells give is only reported.
     macro_area = sum(m["width"] * m["height"] for m in measure["macros"])
     area = (measure["cell_area"] + macro_area) / utilization
-    height = snap(math.sqrt(area / aspect), HEIGHT_STEP)
-    width = snap(height * aspect, WIDTH_STEP)
+    frozen = os.environ.get("FROZEN_CORE", "").split()
+    if frozen:
+        if len(frozen) != 2:
+            fail(f"FROZEN_CORE must give a width and a height, not '{' '.join(frozen)}'")
+        width, height = float(frozen[0]), float(frozen[1])
+        if snap(height, HEIGHT_STEP) != height or snap(width, WIDTH_STEP) != width:
+            fail(f"frozen core {width} x {height} um is off the {WIDTH_STEP} x {HEIGHT_STEP} um steps")
+        print(f"frozen core {width:.3f} x {height:.3f} um; the measured cells and macros fill "
+              f"{100 * (measure['cell_area'] + macro_area) / (width * height):.1f}% of it")
+    else:
+        height = snap(math.sqrt(area / aspect), HEIGHT_STEP)
+        width = snap(height * aspect, WIDTH_STEP)
     core = [CORE_MARGIN, CORE_MARGIN, round(CORE_MARGIN + width, 4), round(CORE_MARGIN + height, 4)]
     die = [0.0, 0.0, round(core[2] + CORE_MARGIN, 4), round(core[3] + CORE_MARGIN, 4)]
     print(f"read {measure_path}: {measure['cell_count']} cells, {measure['cell_area']:.1f} um2 of cells, "
           f"{len(measure['macros'])} macros, {macro_area:.1f} um2 of macros")
-    print(f"core {width:.3f} x {height:.3f} um at {100 * utilization:.0f}% from {area:.0f} um2")
+    if not frozen:
+        print(f"core {width:.3f} x {height:.3f} um at {100 * utilization:.0f}% from {area:.0f} um2")
 
     # Place the macro rows
     site = measure["site"]["width"]

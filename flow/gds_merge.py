@@ -31,9 +31,13 @@ def main():
         library.read(path)
         kit_cells.update(cell.name for cell in library.each_cell())
 
-    # Empty the LEF views of the standard cells
-    # The kit's layout then fills each one. Via cells keep their shapes, and the
-    # abstract masters keep the pins that their LEF gives.
+    # Empty the LEF views of every master
+    # The kit's layout then fills each standard cell. Via cells keep their
+    # shapes. Masters with no layout in the kit (the SRAM macros, whose kit
+    # views are LEF only) stay empty black boxes of their outline, as the
+    # stock flow leaves them: their LEF pins and straps, drawn here, would be
+    # judged as drawn metal, and the kit's abstracts break the M4 width and
+    # spacing rules by themselves (runs/macro_pin_rules.rst).
     abstract = re.compile(abstract_pattern)
     used = [layout.cell(index) for index in top.each_child_cell()]
     masters = [cell for cell in used if cell.name in lef_masters]
@@ -42,10 +46,10 @@ def main():
         print(f"FAIL {len(missing)} masters have no layout in the kit: {' '.join(sorted(missing)[:10])}")
         sys.exit(1)
     replaced = [cell for cell in masters if cell.name in kit_cells]
-    for cell in replaced:
+    boxes = [cell for cell in masters if cell.name not in kit_cells]
+    for cell in replaced + boxes:
         cell.clear()
-    kept = sorted(cell.name for cell in masters if cell.name not in kit_cells)
-    print(f"{len(replaced)} masters take the kit's layout; kept as LEF abstracts: {' '.join(kept) or 'none'}")
+    print(f"{len(replaced)} masters take the kit's layout; empty black boxes: {' '.join(sorted(c.name for c in boxes)) or 'none'}")
 
     # Merge the cell layouts
     for path in cell_files.split():
