@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/check_stage.tcl
-read_stage 9_route
+read_stage 9_stack_eco
 set reports $build/reports
 file mkdir $reports
 set block [ord::get_db_block]

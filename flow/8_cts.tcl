@@ -194,6 +194,12 @@ estimate_parasitics -placement
 # Set clock layers
 source flow/clock_layers.tcl
 
+# Clear the upper clock pins of the M5 straps
+source flow/clock_pin_clearance.tcl
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # Report timing and the trees
 report_worst_slack -max -digits 1 > $reports/8_wns.rpt
 report_tns -digits 1 >> $reports/8_wns.rpt

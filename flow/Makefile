@@ -85,13 +85,15 @@ CTS_SINK_SLEW = 80
 SRAM_CLOCK_LEAD = 60
 HOLD_MARGIN = 10
 SRAM_TAP_REACH = 100
-export CTS_MAX_SKEW CTS_SINK_SLEW SRAM_CLOCK_LEAD SRAM_TAP_REACH HOLD_MARGIN
+# Pins of upper clock nets stay this far (um) from an M5 strap's centre, so that their via stacks find a free M5 track
+CLOCK_PIN_CLEARANCE = 0.2
+export CTS_MAX_SKEW CTS_SINK_SLEW SRAM_CLOCK_LEAD SRAM_TAP_REACH HOLD_MARGIN CLOCK_PIN_CLEARANCE
 
 STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad early \
+.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -158,7 +160,7 @@ doc/figures/placed.png: $(call STAGE_DB,7_detail_place) flow/picture.tcl
 
 cts: $(call STAGE_DB,8_cts)
 
-$(call STAGE_DB,8_cts): $(call STAGE_DB,7_detail_place) flow/8_cts.tcl flow/load.tcl $(PNR_REPAIR_SETTINGS) $(PNR_NET_LAYERS) flow/test_pin_setup.tcl flow/clock_layers.tcl flow/padding.tcl flow/vt_cap.tcl flow/path_groups.tcl $(FLOW_SDC)
+$(call STAGE_DB,8_cts): $(call STAGE_DB,7_detail_place) flow/8_cts.tcl flow/load.tcl $(PNR_REPAIR_SETTINGS) $(PNR_NET_LAYERS) flow/test_pin_setup.tcl flow/clock_layers.tcl flow/clock_pin_clearance.tcl flow/padding.tcl flow/vt_cap.tcl flow/path_groups.tcl $(FLOW_SDC)
 	$(call PNR_STAGE,8_cts)
 	$(call CHECK_LOG,8_cts)
 	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $(FLOW_BUILD)/8_cts.def | tee $(FLOW_BUILD)/reports/8_vt_count.txt
@@ -169,9 +171,16 @@ $(call STAGE_DB,9_route): $(call STAGE_DB,8_cts) flow/9_route.tcl flow/load.tcl 
 	$(call PNR_STAGE,9_route)
 	$(call CHECK_LOG,9_route)
 
+# Via stacks of the upper clock nets, straightened by an ECO on the routed database
+stack-eco: $(call STAGE_DB,9_stack_eco)
+
+$(call STAGE_DB,9_stack_eco): $(call STAGE_DB,9_route) flow/9_stack_eco.tcl flow/stack_eco.py $(PNR_WIRING_CHECK)
+	$(call PNR_STAGE,9_stack_eco)
+	$(call CHECK_LOG,9_stack_eco)
+
 final: $(call STAGE_DB,10_final) final-timing $(FLOW_BUILD)/10_final.gds doc/figures/routed.png
 
-$(call STAGE_DB,10_final): $(call STAGE_DB,9_route) flow/10_final.tcl flow/test_pin_setup.tcl flow/clock_layers.tcl
+$(call STAGE_DB,10_final): $(call STAGE_DB,9_stack_eco) flow/10_final.tcl flow/test_pin_setup.tcl flow/clock_layers.tcl
 	$(call PNR_STAGE,10_final)
 	$(call CHECK_LOG,10_final)
 
@@ -217,7 +226,8 @@ final-timing: $(call STAGE_DB,10_final) flow/corner_timing.tcl
 # Hand-off views of the routed block
 # GDS, LEF abstract, a timing model at SS and at FF (each in a session of its
 # own, from the functional constraints without set_driving_cell), netlist,
-# SPEF, the constraints of both modes, the pin order and the rule-check report.
+# SPEF, the constraints of both modes, the pin order, the scan chains and the
+# rule-check report.
 HANDOFF = build/handoff
 HANDOFF_RULES = $(FLOW_BUILD)/reports/10_rule_check.txt
 HANDOFF_MODEL = mkdir -p $(HANDOFF)/work && sed '/set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF)/work/func_model.sdc && \
@@ -235,6 +245,7 @@ handoff: final flow/timing_model.tcl flow/handoff_sdc.tcl flow/abstract.tcl
 	cp $(FLOW_BUILD)/10_final.v $(HANDOFF)/$(DESIGN_TOP).v
 	cp $(FLOW_BUILD)/10_final.spef $(HANDOFF)/$(DESIGN_TOP).spef
 	cp $(PIN_ORDER) $(HANDOFF)/pin_order.cfg
+	cp $(FLOW_BUILD)/6_scan_chains.json $(HANDOFF)/scan_chains.json
 	ABSTRACT_SOURCE=$(FLOW_BUILD)/10_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN_TOP).lef \
 	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(HANDOFF)/work/abstract.log 2>&1 || (tail $(HANDOFF)/work/abstract.log; exit 1)
 	python3 flow/check_abstract.py $(FLOW_BUILD)/10_final.def $(HANDOFF)/$(DESIGN_TOP).lef

@@ -204,7 +204,7 @@ def main():
     check(set(on_chain) == scan_flops and len(on_chain) == len(set(on_chain)),
           f"{len(scan_flops)} scan flops, each on exactly one chain")
     async_on_chain = [flop for flop in on_chain if components.get(flop, {}).get("master", "").startswith("DFFASR")]
-    check(not async_on_chain, "no reset synchronizer flop on a chain")
+    check(not async_on_chain, f"no flop with an asynchronous clear on a chain ({len(async_on_chain)} found)")
     first = set(chains["first_stages"])
     check(all(chain["flops"][-1] not in first for chain in chains["chains"]), "no chain ends on a synchronizer first stage")
 

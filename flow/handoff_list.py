@@ -17,6 +17,7 @@ def main():
         (f"{top}_func.sdc", "constraints, functional mode", rb"create_clock"),
         (f"{top}_shift.sdc", "constraints, scan shift", rb"create_clock"),
         ("pin_order.cfg", "pin order", None),
+        ("scan_chains.json", "scan chains", rb"\"chains\""),
         ("rule_check.txt", "rule-check report", rb"^result\s+\S+"),
     ]
     failed = 0
