@@ -85,10 +85,12 @@ set_output_delay {*}$fabric_outside -max 450 [get_ports $fabric_scan_out]
 set_output_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_out]
 
 # Core reset
-# core_rst_n enters the first flop of its synchronizer as data. It takes the budget of the other core inputs, so its one path is timed against core_clk like theirs.
+# core_rst_n enters the first flop of its synchronizer as data. It takes the budget of the other core inputs, so that its one path has a clock.
 set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-# core_rst_n is asynchronous to core_clk and only the synchronizer's first flop takes it, so no hold relation to core_clk exists.
+# Bound core_rst_n by one core period, because it is asynchronous to core_clk and only the synchronizer's first flop takes it.
+set_max_delay 1000 -from [get_ports core_rst_n]
+# No hold relation to core_clk exists for an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # Crossings between core_clk and hclk

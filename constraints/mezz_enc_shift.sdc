@@ -73,6 +73,8 @@ set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 # With test_mode high core_rst_n reaches the flops through the synchronizer bypass. It takes the budget of the other core inputs in shift.
 set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+# Bound core_rst_n by one shift period, because it is a plain asynchronous input in test mode.
+set_max_delay 10000 -from [get_ports core_rst_n]
 # The tester changes the reset only while the clocks are stopped, so no hold relation to core_clk exists.
 set_false_path -hold -from [get_ports core_rst_n]
 
