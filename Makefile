@@ -28,6 +28,7 @@ ci: model-test signoff-function ci-flow
 
 # Whole sign-off of the routed block, with the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: final
 	status=0; \
 	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
@@ -35,5 +36,6 @@ signoff: final
 	$(MAKE) rule-check ROUTED=1 DEF=$(FLOW_BUILD)/10_final.def || status=1; \
 	$(MAKE) slvt-count NETLIST=$(FLOW_BUILD)/10_final.def || status=1; \
 	$(MAKE) check-routed || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -42,8 +42,24 @@ aside by rule), in 378 s. Two survived:
   idle, so the tag never holds for a second cycle at position 0. No output can
   differ, and it is listed here as a survivor.
 
+Third run (RTL of ``f755247``, the frozen RTL)
+----------------------------------------------
+
+The reset synchronizer's rewrite moved the draw again. In the whole sign-off
+run of commit ``96f3826`` 29 of 30 over all modules were caught (96.7%) and
+19 of 20 in control logic (95%, one set aside by rule), in 1,232 s with the
+other checks beside it. Two survived:
+
+* ``rtl/enc_reset_sync.sv:42``, ``test_mode`` stuck at 0 in ``!test_mode`` in
+  the ``hresetn`` synchronizer, so that its bypass cell always passes the
+  synchronizer's last flop. That instance clears both flops at once when
+  ``hresetn`` falls, so whenever ``hresetn`` is 0 the last flop is 0 too, and
+  whenever it is 1 the bypass term already gives 1. The output is the same in
+  every mode, and it is listed here as a survivor that no test can catch.
+* ``rtl/enc_dct_col.sv:121`` again, as in the second run.
+
 Not checked
 -----------
 
-The two survivors listed as unreachable rest on reading the RTL, not on a
+The survivors listed as unreachable rest on reading the RTL, not on a
 proof, since the command's own proof did not settle them within its time.
