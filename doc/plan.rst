@@ -510,12 +510,16 @@ pin is driven by its own last-level buffer beside the pin, and the macros are
 clocked ahead of the registers by a measured lead that pays their 50 ps input
 hold, so that hold is met by clock timing rather than by delay buffers on some
 1,600 macro inputs. Every clock net above the last buffer level is routed on
-M5 to M7. The tree is built in the clock-tree stage of the flow, after
-detailed placement, with a skew bound of 30 ps. On the routed block the mean
-insertion delay of ``core_clk`` at the registers is 263 ps at SS and 162 ps at
-FF, the skew 21 ps, and the SRAM clock pins lead the registers by 57 to 61 ps
-(coefficient macros) and 48 ps (cost macros), so that the worst hold slack
-into an SRAM is +98 ps with no delay buffer at a macro input.
+M5 to M7. The buffers and clock gates of those nets are kept 0.2 um clear of
+the M5 supply straps, so that each via stack finds a free M5 track above its
+pin, and an ECO stage on the routed database moves any M5 riser that the
+router still set beside a free track. The tree is built in the clock-tree
+stage of the flow, after detailed placement, with a skew bound of 30 ps. On
+the routed block of the frozen RTL (``runs/signoff_frozen.rst``) the mean
+insertion delay of ``core_clk`` at the registers is 259 ps at SS and 161 ps at
+FF, the skew 25 ps, and the SRAM clock pins lead the registers by 45 to
+91 ps, so that the worst hold slack into an SRAM is +96 ps with no delay
+buffer at a macro input.
 
 In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
 ``test_mode`` at 1. There are 18 scan chains, stitched by location after

@@ -43,6 +43,32 @@ Fixes
    first version extended the M4 wire past the new via and was stopped by
    the wiring check (a dead end); the patch replaced it.
 
+Runs
+----
+
+Each run rebuilt the clock tree, routing and final stages in a scratch build
+folder on 8 threads; the figures are the flow's routed slack and the rule
+check on its ``10_final.def``.
+
+1. Clearance by the centre of each pin's bounding box: 63 cells moved, 3
+   shapes left (0.29 um), all at a BUFx12f output whose fingers reach under a
+   strap although its box centre does not. Setup +28.4 ps, hold +13.1 ps.
+2. Clearance by every M1 shape of the pin: 3 cells found no place within 24
+   sites; with 60 sites allowed, a clock gate was moved over a row-end cap
+   and detailed placement stopped (DPL-0033).
+3. Clearance with the row and fixed-cell test, together with a constraint
+   change that gave ``core_rst_n`` a maximum delay with
+   ``-ignore_clock_latency`` beside its input delay: 8 shapes (0.90 um), and
+   setup fell to -71.4 ps, because the reset's paths through the test bypass
+   lost the capture latency (-202.6 ps after the tree, before repair). The
+   constraint change was taken back to a plain maximum delay.
+4. The same clearance with the plain maximum delay: 96 cells moved, one large
+   clock gate left in place, 1 shape (0.05 um). Setup +24.6 ps, hold
+   +13.9 ps.
+5. Run 4 with the ECO stage: 0 shapes; the first ECO version was stopped by
+   the wiring check (a dead-end M4 stub past the new via), the second passed
+   the router's check and the wiring check.
+
 Results
 -------
 

@@ -18,3 +18,10 @@ hold_extracted,hold_fast_corner.rst,3,18,final,31.1,0.0,12.7,0,0,22474,55136
 routed_signoff,routed_signoff.rst,3,18,final (GDS),37.9,0.0,13.0,0,0,22488,55245
 routed_decks,routed_signoff.rst,3,18,final (GDS),37.9,0.0,13.0,0,296,22488,55245
 signoff_full,signoff_full.rst,3,18,final (GDS),37.9,0.0,13.0,0,296,22312,55245
+reset_crossing,reset_crossing.rst,3,18,final (GDS),28.5,0.0,13.1,0,,,
+signoff_frozen_first,signoff_frozen.rst,3,18,final (GDS),39.5,0.0,12.9,0,0,,
+clock_stacks_centre,clock_via_stacks.rst,3,18,final,28.4,0.0,13.1,0,,,
+clock_stacks_ignore_latency,clock_via_stacks.rst,3,18,final,-71.4,,12.6,0,,,
+clock_stacks_clearance,clock_via_stacks.rst,3,18,final,24.6,0.0,13.9,0,,,
+clock_stacks_eco,clock_via_stacks.rst,3,18,final (GDS),24.6,0.0,13.9,0,,,
+signoff_frozen,signoff_frozen.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893

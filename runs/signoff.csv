@@ -1,16 +1,16 @@
 name,figure,value
 mezz_enc,bench_cycles_per_slice,8192
 mezz_enc,bench_latency_cycles,236
-mezz_enc,cell_area_um2,8028.07
+mezz_enc,cell_area_um2,8006.77
 mezz_enc,core_area_um2,45722.9
 mezz_enc,die_area_um2,47701.1
-mezz_enc,excepted_endpoints,10072
+mezz_enc,excepted_endpoints,7176
 mezz_enc,exceptions,14
-mezz_enc,hold_slack_ns,0.013028
+mezz_enc,hold_slack_ns,0.013693
 mezz_enc,max_delays_ns,11
 mezz_enc,period_ns,1
-mezz_enc,power_mw,86.0808
-mezz_enc,setup_slack_ns,0.037934
-mezz_enc,synth_cells,43593
-mezz_enc,timed_endpoints,46452
-mezz_enc,wire_length_um,311126
+mezz_enc,power_mw,86.0813
+mezz_enc,setup_slack_ns,0.032732
+mezz_enc,synth_cells,43269
+mezz_enc,timed_endpoints,46453
+mezz_enc,wire_length_um,314302
