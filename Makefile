@@ -37,5 +37,6 @@ signoff: final
 	$(MAKE) slvt-count NETLIST=$(FLOW_BUILD)/10_final.def || status=1; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) slvt-count-bad handoff-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	exit $$status

@@ -47,3 +47,15 @@ rule-check-bad:
 	python3 flow/expect_failure.py python3 flow/check_rules.py --def $(CHECKS_BUILD)/bad/reserved_wire.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_reserved_wire.txt
 	python3 flow/expect_failure.py python3 flow/check_rules.py --routed --def $(FLOW_BUILD)/7_detail_place.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_unrouted.txt
 	@grep -h -A2 -E '^5\([abc]\) first' $(CHECKS_BUILD)/bad/rule_unpadded.txt $(CHECKS_BUILD)/bad/rule_reserved_wire.txt $(CHECKS_BUILD)/bad/rule_unrouted.txt
+
+# The SLVT count and the hand-off list on bad inputs: a limit under the share, and views missing or cut short
+.PHONY: slvt-count-bad handoff-bad
+slvt-count-bad:
+	python3 flow/expect_failure.py python3 flow/count_vt.py --limit 1 $(FLOW_BUILD)/10_final.def
+
+handoff-bad:
+	rm -rf $(CHECKS_BUILD)/bad/handoff
+	mkdir -p $(CHECKS_BUILD)/bad/handoff
+	cp build/handoff/*.sdc build/handoff/*.cfg build/handoff/*.json build/handoff/mezz_enc.v $(CHECKS_BUILD)/bad/handoff/
+	head -c 4000 build/handoff/mezz_enc_ss.lib > $(CHECKS_BUILD)/bad/handoff/mezz_enc_ss.lib
+	python3 flow/expect_failure.py python3 flow/handoff_list.py $(CHECKS_BUILD)/bad/handoff

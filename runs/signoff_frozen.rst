@@ -82,6 +82,14 @@ Abstract                          every reserved M6 and M7 track open
 Hand-off views                    11 views written and read back
 ================================  ============================================
 
+After this run the SLVT count and the hand-off list were run on bad inputs
+(``make slvt-count-bad handoff-bad``, now part of ``make signoff``): the count
+failed with a limit of 1% (``SLVT share 4.91% is over 1.0%``), and the list
+failed on a folder with five views missing and the SS model cut to 4,000
+bytes (``FAIL 6 hand-off views``). The other own checks have their bad-input
+targets from earlier runs (``scan-sim-bad``, ``xcheck-bad``,
+``rule-check-bad``, ``check-floorplan-bad``, ``check-abstract-bad``).
+
 The via stack ECO moved one M5 riser (``build/flow/reports/9_stack_eco.rpt``);
 the router's check found no violation after it.
 
