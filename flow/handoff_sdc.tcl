@@ -2,7 +2,7 @@
 #
 # The mode's constraints are read behind the routed tree and written out with
 # every port budget resolved to a number, so that the written file needs no
-# helper procedure.
+# procedure from outside the project.
 
 foreach lef $::env(FLOW_LEFS) {
   read_lef $lef
