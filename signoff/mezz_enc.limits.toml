@@ -96,3 +96,10 @@ max = 8192
 [[goal]]
 figure = "bench_latency_cycles"
 max = 400
+
+# Outline fixed at RTL freeze: 46% utilization at 2:1 gives a die of
+# 306.72 x 155.52 um
+[[goal]]
+figure = "die_area_um2"
+min = 47700
+max = 47702
