@@ -1,5 +1,5 @@
 #!/bin/bash
-# Equivalence of the stitched netlist against the RTL
+# Equivalence of a netlist against the RTL
 set -euo pipefail
 
 # Arguments come from tools/tools.mk
@@ -22,6 +22,10 @@ python3 flow/remove_ports.py "$netlist" "$folder/in/net.v" scan_out
 cp -r "$stages" "$folder/in/stages"
 
 liberty=$(printf "'%s', " $libs)
+
+# Ignore taps, fill and decaps, which have no logic
+physical=$( (grep -oE '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]+ ' "$folder/in/net.v" || true) | sort -u | tr -d ' ' | paste -sd, | sed 's/,/, /g')
+physical=${physical:-TAPCELL_ASAP7_75t_R}
 cat > "$folder/job.yaml" <<JOB
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -38,7 +42,7 @@ constants: {scan_en: 0}
 reset: {core_rst_n: 0, hresetn: 0}
 reset_cycles: 4
 unset_registers: chosen_after_reset
-ignored_cells: [TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_SL]
+ignored_cells: [$physical]
 hints: ['in/stages']
 threads: $FLOW_THREADS
 budget_wall_s: $EQUIV_BUDGET_S
@@ -57,4 +61,4 @@ if [ "$status" -ne 0 ]; then
   echo "FAIL equivalence: exit $status (only 0 passes)"
   exit 1
 fi
-echo "PASS equivalence: the stitched netlist equals the RTL with scan_en held at 0"
+echo "PASS equivalence: $netlist equals the RTL with scan_en held at 0"
