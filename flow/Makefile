@@ -93,7 +93,7 @@ STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad early \
+.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -258,6 +258,14 @@ handoff: final flow/timing_model.tcl flow/handoff_sdc.tcl flow/abstract.tcl
 
 equivalence: $(call STAGE_DB,6_scan_stitch)
 	$(EQUIV) $(FLOW_BUILD)/6_scan_stitch.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence $(FLOW_LIBS)
+
+# The final netlist after the clock tree, repair and the via-stack ECO
+equivalence-final: $(call STAGE_DB,10_final)
+	$(EQUIV) $(FLOW_BUILD)/10_final.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence_final $(FLOW_LIBS)
+
+equivalence-final-bad: $(call STAGE_DB,10_final)
+	python3 flow/mutate_netlist.py $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final_mutated.v
+	python3 flow/expect_failure.py env $(EQUIV) $(FLOW_BUILD)/10_final_mutated.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence_final_bad $(FLOW_LIBS)
 
 equivalence-bad: $(call STAGE_DB,6_scan_stitch)
 	python3 flow/mutate_netlist.py $(FLOW_BUILD)/6_scan_stitch.v $(FLOW_BUILD)/6_scan_stitch_mutated.v
