@@ -4,6 +4,7 @@
 
 include flow/Makefile
 include flow/checks.mk
+include flow/models.mk
 include tb/bench.mk
 
 SIGNOFF_CONFIG = signoff/mezz_enc.toml
@@ -41,6 +42,7 @@ signoff: final
 	$(MAKE) slvt-count-bad handoff-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gate-figures gate-figures-bad || status=1; \
+	$(MAKE) model-check model-check-bad || status=1; \
 	exit $$status
 
 # Throughput and latency of the sign-off's gate-level workload runs on the final netlist

@@ -1,0 +1,61 @@
+// Top level around the timing model
+
+module model_top (
+  input         core_clk,
+  input         core_rst_n,
+  input         hclk,
+  input         hresetn,
+  input         pix_valid,
+  input         pix_sof,
+  input  [9:0]  pix_data,
+  output        bs_valid,
+  output        bs_first,
+  output        bs_last,
+  output [63:0] bs_data,
+  output        frame_sync,
+  input         hsel,
+  input  [11:0] haddr,
+  input  [1:0]  htrans,
+  input         hwrite,
+  input  [2:0]  hsize,
+  input  [31:0] hwdata,
+  input         hready,
+  output        hreadyout,
+  output        hresp,
+  output [31:0] hrdata,
+  input         scan_en,
+  input         test_mode,
+  input  [17:0] scan_in,
+  output [17:0] scan_out
+);
+
+  mezz_enc u_encoder (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hresetn(hresetn),
+    .pix_valid(pix_valid),
+    .pix_sof(pix_sof),
+    .pix_data(pix_data),
+    .bs_valid(bs_valid),
+    .bs_first(bs_first),
+    .bs_last(bs_last),
+    .bs_data(bs_data),
+    .frame_sync(frame_sync),
+    .hsel(hsel),
+    .haddr(haddr),
+    .htrans(htrans),
+    .hwrite(hwrite),
+    .hsize(hsize),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
