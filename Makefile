@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := all
 
 include flow/Makefile
+include flow/abstract.mk
 include flow/checks.mk
 include flow/models.mk
 include tb/bench.mk
@@ -39,6 +40,7 @@ signoff: final
 	$(MAKE) slvt-count NETLIST=$(FLOW_BUILD)/10_final.def || status=1; \
 	$(MAKE) check-routed || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) abstract-trial || status=1; \
 	$(MAKE) slvt-count-bad handoff-bad || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff_full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gate-figures gate-figures-bad || status=1; \

@@ -248,7 +248,9 @@ handoff: final flow/timing_model.tcl flow/handoff_sdc.tcl flow/abstract.tcl
 	cp $(FLOW_BUILD)/6_scan_chains.json $(HANDOFF)/scan_chains.json
 	ABSTRACT_SOURCE=$(FLOW_BUILD)/10_final.odb ABSTRACT_LEF=$(HANDOFF)/$(DESIGN_TOP).lef \
 	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(HANDOFF)/work/abstract.log 2>&1 || (tail $(HANDOFF)/work/abstract.log; exit 1)
-	python3 flow/check_abstract.py $(FLOW_BUILD)/10_final.def $(HANDOFF)/$(DESIGN_TOP).lef
+	python3 flow/check_abstract.py --lef $(HANDOFF)/$(DESIGN_TOP).lef --def $(FLOW_BUILD)/10_final.def --tech-lef $(TECH_LEF) --pin-order $(PIN_ORDER) \
+	  > $(HANDOFF)/work/abstract_check.log 2>&1 || (tail $(HANDOFF)/work/abstract_check.log; exit 1)
+	@tail -1 $(HANDOFF)/work/abstract_check.log
 	@$(call HANDOFF_MODEL,ss,$(SS_LIBS))
 	@$(call HANDOFF_MODEL,ff,$(FF_LIBS))
 	@$(call HANDOFF_SDC_MODE,func,$(FUNC_SDC))
@@ -293,17 +295,18 @@ check-floorplan-bad: $(call STAGE_DB,7_detail_place)
 	python3 flow/expect_failure.py python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --def $(FLOW_BUILD)/bad/unpadded.def --plan $(FLOW_BUILD)/2_plan.json --chains $(FLOW_BUILD)/6_scan_chains.json --sdc $(FUNC_SDC)
 	python3 flow/expect_failure.py python3 flow/check_floorplan.py --pin-order $(PIN_ORDER) --def $(FLOW_BUILD)/bad/flipped.def --plan $(FLOW_BUILD)/2_plan.json --chains $(FLOW_BUILD)/6_scan_chains.json --sdc $(FUNC_SDC)
 
-# Reserved tracks open in the LEF abstract of the placed design
-check-abstract: $(call STAGE_DB,7_detail_place) flow/abstract.tcl
+# LEF abstract of the placed design: reserved tracks open, everything else closed, pins open from outside
+check-abstract: $(call STAGE_DB,7_detail_place) flow/abstract.tcl flow/check_abstract.py
 	ABSTRACT_SOURCE=$(FLOW_BUILD)/7_detail_place.odb ABSTRACT_LEF=$(FLOW_BUILD)/7_abstract.lef \
 	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(FLOW_BUILD)/7_abstract.log 2>&1 || (tail $(FLOW_BUILD)/7_abstract.log; exit 1)
-	python3 flow/check_abstract.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/7_abstract.lef
+	python3 flow/check_abstract.py --lef $(FLOW_BUILD)/7_abstract.lef --def $(FLOW_BUILD)/7_detail_place.def --tech-lef $(TECH_LEF) --pin-order $(PIN_ORDER)
 
-check-abstract-bad: $(call STAGE_DB,7_detail_place) flow/abstract.tcl
-	mkdir -p $(FLOW_BUILD)/bad
-	ABSTRACT_KEEP_RESERVE=1 ABSTRACT_SOURCE=$(FLOW_BUILD)/7_detail_place.odb ABSTRACT_LEF=$(FLOW_BUILD)/bad/reserved.lef \
-	  FLOW_STAGE=abstract $(PNR) flow/abstract.tcl > $(FLOW_BUILD)/bad_abstract.log 2>&1 || (tail $(FLOW_BUILD)/bad_abstract.log; exit 1)
-	python3 flow/expect_failure.py python3 flow/check_abstract.py $(FLOW_BUILD)/7_detail_place.def $(FLOW_BUILD)/bad/reserved.lef
+# The same check on copies with a reserved track covered, a hole in M3 and a pin buried
+check-abstract-bad: check-abstract flow/bad_abstracts.py
+	python3 flow/bad_abstracts.py $(FLOW_BUILD)/7_abstract.lef $(FLOW_BUILD)/bad
+	python3 flow/expect_failure.py python3 flow/check_abstract.py --lef $(FLOW_BUILD)/bad/reserved_covered.lef --def $(FLOW_BUILD)/7_detail_place.def --tech-lef $(TECH_LEF) --pin-order $(PIN_ORDER)
+	python3 flow/expect_failure.py python3 flow/check_abstract.py --lef $(FLOW_BUILD)/bad/obstruction_hole.lef --def $(FLOW_BUILD)/7_detail_place.def --tech-lef $(TECH_LEF) --pin-order $(PIN_ORDER)
+	python3 flow/expect_failure.py python3 flow/check_abstract.py --lef $(FLOW_BUILD)/bad/pin_buried.lef --def $(FLOW_BUILD)/7_detail_place.def --tech-lef $(TECH_LEF) --pin-order $(PIN_ORDER)
 
 clean:
 	rm -rf $(FLOW_BUILD)
