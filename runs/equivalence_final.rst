@@ -40,18 +40,17 @@ its own engine, and left 645 of 34,322 compare points to 20,000 random
 cycles. They are all registers behind multipliers and squares, listed in
 ``build/signoff_full/rtl/points.txt``:
 
-==============================================  ======
-Registers                                       Points
-==============================================  ======
-``u_lambda_search.product``                     126
-``u_cost_lane.scaled`` and ``u_quant.scaled``   192
-(three lanes and pass 2)
-Products of the quantizers, lanes and pass 2    85
-``u_cost_lane.error_square`` and ``end_square``  59
-``u_dct_row.product`` and ``u_dct_col.product``  155
-``u_cost_lane.read_weight`` (three lanes)        20
-``choice``, ``choice_length``, ``zz_coef``     8
-==============================================  ======
+=================================================  ======
+Registers                                          Points
+=================================================  ======
+``u_lambda_search.product``                        126
+``u_cost_lane.scaled`` and ``u_quant.scaled``      192
+Products of the quantizers, lanes and pass 2       85
+``u_cost_lane.error_square`` and ``end_square``    59
+``u_dct_row.product`` and ``u_dct_col.product``    155
+``u_cost_lane.read_weight`` (three lanes)          20
+``choice``, ``choice_length``, ``zz_coef``         8
+=================================================  ======
 
 The sign-off's separate ``equiv`` check proved all 10,874 registers and 102
 outputs of the final netlist equal to the synthesized netlist. The project's
