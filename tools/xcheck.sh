@@ -25,7 +25,7 @@ timeout "$limit_s" poppy sim -f "$out/files.f" --top xcheck_tb -nospecify --seed
 echo "simulation ended with exit $status after $(( $(date +%s) - start )) s"
 
 # Report
-grep -E '^(core_rst_n|hresetn|unknown|read |write|sending)' "$out/xcheck.log" | head -30 || true
+grep -E '^(phase|unknown|problem)' "$out/xcheck.log" | head -60 || true
 sed -n '/^    output     clock/,/XCHECK /p' "$out/xcheck.log"
 if [ "$status" -eq 124 ]; then
   echo "FAIL: the simulation passed its limit of $limit_s s"
