@@ -95,7 +95,9 @@ nothing, when:
   ``CHROMA_W*``) while ``COMMIT_PENDING`` or ``LOAD_BUSY`` is 1, or when its
   address phase falls in the data phase of a write of 1 to ``COMMIT``.
 
-While ``hresetn`` is 0, ``hreadyout`` is 1 and ``hresp`` is 0.
+From the first rising edge of ``hclk`` that samples ``hresetn`` at 0, and for
+as long as it stays 0, ``hreadyout`` is 1 and ``hresp`` is 0. The bus flops
+reset on that edge, so before it the outputs keep their values.
 
 Register map
 ------------
@@ -146,7 +148,9 @@ clock. ``core_rst_n`` enters a two-flop synchronizer as data: counting the
 rising edges of ``core_clk`` that sample it at 0, the core's registers take
 their reset values from the third edge on, samples at the first two edges are
 taken as before the reset, words may leave up to the third edge, and
-``bs_valid`` and ``frame_sync`` are 0 from the fourth. The core's registers
+``bs_valid`` and ``frame_sync`` are 0 from the fourth. A ``pix_sof`` sampled
+at the second edge therefore gets no ``frame_sync``, because the third edge
+clears the pulse before a receiver can sample it. The core's registers
 reset synchronously, and their clock gates open from the synchronizer's last
 flop, never from ``core_rst_n`` itself. The ``hresetn`` synchronizer asserts
 at once and releases on ``hclk``; the fabric releases ``hresetn`` on ``hclk``.

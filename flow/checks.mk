@@ -24,15 +24,25 @@ scan-sim-bad:
 	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/wrong_length.json $(CHECKS_BUILD)/bad/scan_length
 	@sed -n '/^chain     clock/,/SCAN /p' $(CHECKS_BUILD)/bad/scan_length/scan_sim.log | grep -v ' pass$$'
 
-# Four-state run from X through both resets
+# Four-state run from X through both resets, then each reset alone and both together in traffic
 xcheck:
 	env $(XCHECK) $(CHECK_NETLIST) $(CHECKS_BUILD)/xcheck
 
+# The core reset cut at one flop, and taken from hresetn there, must fail the runs of a reset alone
+XCHECK_FRAME_FLOP = u_pix_in.in_frame$$_SDFFE_PP0P_
 xcheck-bad:
 	mkdir -p $(CHECKS_BUILD)/bad
 	python3 tests/netlist/cut_reset.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/cut_reset.v
 	python3 flow/expect_failure.py env $(XCHECK) $(CHECKS_BUILD)/bad/cut_reset.v $(CHECKS_BUILD)/bad/xcheck_cut
 	@sed -n '/^    output     clock/,/XCHECK /p' $(CHECKS_BUILD)/bad/xcheck_cut/xcheck.log
+	python3 tests/netlist/cut_reset.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/cut_frame.v --reset-cell u_core_reset_sync.u_bypass --flop '$(XCHECK_FRAME_FLOP)'
+	python3 flow/expect_failure.py env $(XCHECK) $(CHECKS_BUILD)/bad/cut_frame.v $(CHECKS_BUILD)/bad/xcheck_frame
+	@grep -E '^(problem|phase [0-9].*: (pass|FAIL))' $(CHECKS_BUILD)/bad/xcheck_frame/xcheck.log
+	@grep -q '^phase 2 core_rst_n alone: FAIL' $(CHECKS_BUILD)/bad/xcheck_frame/xcheck.log || { echo "FAIL core_rst_n alone passed the cut core reset"; exit 1; }
+	python3 tests/netlist/cut_reset.py $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/swapped_frame.v --reset-cell u_core_reset_sync.u_bypass --flop '$(XCHECK_FRAME_FLOP)' --swap-to hresetn
+	python3 flow/expect_failure.py env $(XCHECK) $(CHECKS_BUILD)/bad/swapped_frame.v $(CHECKS_BUILD)/bad/xcheck_swapped
+	@grep -E '^(problem|phase [0-9].*: (pass|FAIL))' $(CHECKS_BUILD)/bad/xcheck_swapped/xcheck.log
+	@grep -q '^phase 3 hresetn alone: FAIL' $(CHECKS_BUILD)/bad/xcheck_swapped/xcheck.log || { echo "FAIL hresetn alone passed a core flop reset by hresetn"; exit 1; }
 
 # Manufacturability rules
 # Give ROUTED=1 for a routed layout, and RESERVE_DEF for one whose track obstructions were released.

@@ -1737,12 +1737,6 @@ module mezz_enc_tb;
 
   int programmed_now = SET_A;
 
-  // Every cycle where the request and acknowledge cross, a stride in between, where the core only waits for
-  // the frame's first coefficient. A full slice follows each offset, so every cycle would cost too much time.
-  function automatic int sweep_step(int offset, int dense_until, int dense_from, int stride);
-    return (offset >= dense_until && offset + stride < dense_from) ? stride : 1;
-  endfunction
-
   task automatic commit_other_set(output int chosen);
     chosen = (programmed_now == SET_A) ? SET_B : SET_A;
     program_set(sets[chosen]);
@@ -1801,7 +1795,7 @@ module mezz_enc_tb;
 
     $display("  hresetn in each hclk cycle of the handshake");
     outcome = '{0, 0, 0};
-    for (int offset = 0; offset <= window_hclk + 2; offset += sweep_step(offset, 12, clear_hclk - 8, 4)) begin
+    for (int offset = 0; offset <= window_hclk + 2; offset++) begin
       done = slices_done;
       commit_other_set(chosen);
       fork
@@ -1823,7 +1817,7 @@ module mezz_enc_tb;
 
     $display("  core_rst_n in each core cycle of the handshake");
     outcome = '{0, 0, 0};
-    for (int offset = 0; offset <= window_core + 2; offset += sweep_step(offset, 24, clear_core - 15, 8)) begin
+    for (int offset = 0; offset <= window_core + 2; offset++) begin
       done = slices_done;
       commit_other_set(chosen);
       fork
