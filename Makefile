@@ -33,8 +33,8 @@ ci: model-test signoff-function ci-flow
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: final
 	status=0; \
-	$(MAKE) scan-sim NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
-	$(MAKE) xcheck NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
+	$(MAKE) scan-sim scan-sim-bad NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
+	$(MAKE) xcheck xcheck-bad NETLIST=$(FLOW_BUILD)/10_final.v || status=1; \
 	$(MAKE) equivalence-final || status=1; \
 	$(MAKE) rule-check ROUTED=1 DEF=$(FLOW_BUILD)/10_final.def || status=1; \
 	$(MAKE) slvt-count NETLIST=$(FLOW_BUILD)/10_final.def || status=1; \

@@ -11,7 +11,7 @@ RULE_MODE = $(if $(ROUTED),--routed) $(if $(RESERVE_DEF),--reserve-def $(RESERVE
 
 .PHONY: scan-sim scan-sim-bad xcheck xcheck-bad rule-check rule-check-bad
 
-# Scan shift through every chain
+# Scan shift and flop order through every chain
 scan-sim:
 	env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/scan
 
@@ -23,6 +23,14 @@ scan-sim-bad:
 	python3 tests/scan/wrong_length.py $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/wrong_length.json
 	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/wrong_length.json $(CHECKS_BUILD)/bad/scan_length
 	@sed -n '/^chain     clock/,/SCAN /p' $(CHECKS_BUILD)/bad/scan_length/scan_sim.log | grep -v ' pass$$'
+	python3 tests/scan/swap_entries.py $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/swapped_entries.json
+	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/swapped_entries.json $(CHECKS_BUILD)/bad/scan_entries
+	@sed -n '/^chain     clock/,/SCAN /p' $(CHECKS_BUILD)/bad/scan_entries/scan_sim.log | grep -v ' pass$$'
+	python3 tests/scan/exchange_flops.py $(CHECK_NETLIST) $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/exchanged_flops.v
+	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECKS_BUILD)/bad/exchanged_flops.v $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/scan_exchanged
+	@sed -n '/^chain     clock/,/SCAN /p' $(CHECKS_BUILD)/bad/scan_exchanged/scan_sim.log | grep -v ' pass$$'
+	python3 tests/scan/drop_entry.py $(CHECK_CHAINS) $(CHECKS_BUILD)/bad/dropped_entry.json
+	python3 flow/expect_failure.py env $(SCAN_SIM) $(CHECK_NETLIST) $(CHECKS_BUILD)/bad/dropped_entry.json $(CHECKS_BUILD)/bad/scan_dropped
 
 # Four-state run from X through both resets, then each reset alone and both together in traffic
 xcheck:
