@@ -58,8 +58,196 @@ other checks beside it. Two survived:
   every mode, and it is listed here as a survivor that no test can catch.
 * ``rtl/enc_dct_col.sv:121`` again, as in the second run.
 
+Fourth draw (seed 11, frozen RTL)
+---------------------------------
+
+``signoff run signoff/mezz_enc.toml --only mutants --seed 11`` drew 50 other
+mutants on the frozen RTL and passed both bars in 749 s::
+
+   86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+Seven survived. Each one was applied by hand to a copy of the RTL, in the
+form that the command's netlist gives it, and run in lockstep with the
+unchanged RTL under all 12 bench runs, with every output port compared at
+every falling edge of its clock once both resets have acted (``hrdata`` only
+while ``hreadyout`` is 1, its wait states counted apart). Where no port
+differs, the bench sees the same outputs from the mutant as from the RTL and
+passes. The mutant that does differ was also run under the bench alone. In
+the four runs that start from random register values, 39 reads of
+programmed registers before their first write differ between two unchanged
+copies as well, because those registers have no reset. They are the only
+differences in the table below where it says none.
+
+========  ===============================================  ==========================
+Mutant    Change, as applied by hand                       Lockstep, 12 runs
+========  ===============================================  ==========================
+7         output flop of the ``TRUNCATED`` synchronizer    none
+          on ``hclk`` without its reset
+14        ``u_cost0`` address bit 3 tied to 1              none
+24        lane 2 ``level_valid[2]`` without its reset      none
+26        ``TRUNCATED`` clear decoded from bit 3 of any    ``hrdata`` in 4 runs
+          write, not only of ``STATUS``
+95        lane 1 clock gate always open                    none
+106       lane 1 ``cost_valid`` 1 in every cycle out of    none
+          reset
+108       lane 2 ``scale_valid[3]`` without its reset      none
+========  ===============================================  ==========================
+
+Only 26 can be seen at the ports. No run wrote bit 3 to another register
+while ``TRUNCATED`` was set. Every run of a vector case now ends by writing
+``0xFFFF_FFFE`` to ``CTRL``, whose bits other than COMMIT ignore writes
+(*Mezzanine encoder interface*, section Register map), and only then reads
+the sticky bits. On the mutated copy ``budget_min`` and ``gaps`` fail::
+
+   ERROR 10630.3 ns [budget_min]: TRUNCATED reads 0 after 1 truncated slices
+   ERROR 41601.5 ns [gaps]: TRUNCATED reads 0 after 1 truncated slices
+
+The same stuck term in the ``DROPPED`` clear, which no draw has picked yet,
+was applied by hand as well and fails ``gaps`` (``DROPPED reads 0 after 2
+dropped slices``).
+
+===========================  =========================  =========================
+Run on mutant 26             Bench before               Bench after
+===========================  =========================  =========================
+``test=budget_min``          BENCH PASS                 BENCH FAIL
+``test=gaps,seed=2``         BENCH PASS                 BENCH FAIL
+``test=truncate``            BENCH PASS                 BENCH PASS
+other 9 runs                 pass (sign-off draw)       BENCH PASS
+===========================  =========================  =========================
+
+With the new bench the same check (``--seed 11 -j 4``) was run again, in
+674 s, and now catches mutant 26 in ``test=budget_min``::
+
+   90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+   85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+
+The others cannot reach an output, for these reasons:
+
+* 7: the synchronizer's first flop still resets, so the output flop reaches
+  0 one edge after ``hresetn`` is sampled low instead of at that edge. The
+  bus flops reset at that edge too, so in the cycle between ``hrdata``
+  shows no register, and from then on both copies hold the same values.
+* 14: ``u_cost0`` keeps both banks' cost words at the same eight addresses.
+  A slice's search reads its cost words before the next slice writes any
+  (*Mezzanine encoder specification*, section Banks and memories), so the
+  second half is never needed while the first is live.
+* 24: the reset write of ``level_valid[2]`` lands on stage 3, so after a
+  core reset lane 2 may send one stale element down its pipeline. It leaves
+  the lane long before the first coefficient after the reset arrives, and
+  that coefficient restarts what it touched: the sums at the macroblock
+  start, the run at the DC position and the predictors at block 0. At most
+  lane 2 loads a stale entry that the next macroblock overwrites before the
+  search reads it on lane 0's strobe.
+* 95 and 106: the lane's clock runs in every cycle. The lane's pipeline
+  registers move together with their valid flags, and every register that
+  holds a value across idle cycles (the sums, the run, the predictors and
+  the entry) is loaded only with a valid flag, so the extra edges change
+  nothing that is used. The search reads only lane 0's ``cost_valid``, and
+  lane 1 still loads its entry on its own ``scale_valid[4]``.
+* 108: as for 24, one stale entry may load lane 2's ``cost_entry`` after a
+  core reset and is overwritten before it is read.
+
+Fifth draw (seed 12, frozen RTL)
+--------------------------------
+
+With ``--seed 12`` the command passed both bars in 597 s::
+
+   86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+Five survived, and each was applied by hand and run in lockstep as above.
+The bench was not changed for them. The check was run again with the new
+bench (``--seed 12 -j 4``, 622 s) and gave the same figures and the same five
+survivors.
+
+========  ===============================================  ==========================
+Mutant    Change, as applied by hand                       Lockstep, 12 runs
+========  ===============================================  ==========================
+5         transpose entry (buffer 1, row 6, column 7)      none
+          also written by row 4
+15        first stage of the ``hresetn`` synchronizer      ``hrdata`` in 23 wait
+          tied to 1, so it releases one edge early         states only
+17        ``word_count > 12'd1`` in the packer read as     none
+          ``word_count > 12'd0``
+26        ``TRUNCATED`` clear request held for one         none
+          ``hclk`` cycle instead of until the
+          acknowledge
+106       transpose entry (buffer 0, row 0, column 7)      none
+          written by every column of row 0
+========  ===============================================  ==========================
+
+None of them can be caught by a bench that checks what the interface
+specifies:
+
+* 5 and 106: rows are written in order and each row's columns in order, so
+  the right value reaches the entry last, before the column reads of its
+  block start at the block's last row. The earlier block in the same buffer
+  finishes its 64 reads before the next block writes its first row there,
+  and gaps in ``pix_valid`` only widen that margin.
+* 15: the status synchronizers on ``hclk`` hold real values one edge sooner
+  after ``hresetn``. The slave still holds ``hreadyout`` at 0 until the
+  fourth edge, when both copies agree, so only ``hrdata`` in the wait states
+  of the first transfer differs (2 cycles in ``reset_fabric``, 21 in
+  ``reset_sweep``). The interface defines read data only in the last cycle
+  of a data phase, so the bench does not read it there, and the mutant is
+  listed as a survivor.
+* 17: ``word_count`` is 1 only in the second cycle after the packer starts,
+  and the start has cleared the placement and flush flags that the term
+  needs. The mutant is equivalent from every reset state.
+* 26: the 2.5 ns request is sampled by at least two ``core_clk`` edges, so
+  the clear still lands. What changes is that a second clear written during
+  the first one's handshake starts at once instead of after it. The two
+  differ only when a slice is truncated between the first clear's landing
+  and the second clear, and then both clear the bit within the interface's
+  bound of 8 ``hclk`` plus 4 ``core_clk`` cycles (24 ns). A scratch sweep
+  outside the bench forced that truncation inside the design at 15 instants,
+  with the second write 1 to 8 ``hclk`` cycles after the first, at 4 clock
+  phases. The synchronized bit fell at most 22.5 ns after the second write
+  on the RTL and 12.5 ns on the mutant. Reads in between differ, but the
+  interface allows both.
+
+Bench times
+~~~~~~~~~~~
+
+The vector case runs gain one write and 12 ``hclk`` cycles each. CPU
+seconds per run in Verilator on the real RTL, with the bench before and
+after the change run one after the other, four runs at a time:
+
+======================  ================  ================
+Run                     Bench before      Bench after
+======================  ================  ================
+``workload``            0.91              0.91
+``budget_min``          0.18              0.17
+``budget_max``          0.27              0.27
+``truncate``            0.37              0.41
+``gaps``                0.64              0.63
+``odd_frames``          0.64              0.63
+``commit_b2b``          0.49              0.50
+``regs``                1.29              1.34
+``reset_core``          1.00              0.95
+``reset_fabric``        0.75              0.77
+``reset_both``          1.80              1.67
+``reset_sweep``         24.84             24.36
+Total                   33.2              32.6
+======================  ================  ================
+
+The change costs no measurable time. The spread between passes comes from
+the machine's load: earlier passes took from 16 to 26 s for ``reset_sweep``
+alone. Under load the whole list comes within about 7 s of the 40 s that
+``design.json`` allows the bench.
+
 Not checked
 -----------
 
 The survivors listed as unreachable rest on reading the RTL, not on a
 proof, since the command's own proof did not settle them within its time.
+For the fourth and fifth draws the lockstep simulation adds evidence but no
+proof either: it covers only the stimulus of the 12 runs, and its wrapper and
+hand-mutated copies were scratch builds that are not kept in the repository.
+The hand copies follow the command's netlist form of each mutant, which was
+read from its ``mutated.v``, but were not proved equal to it. The 1.5 ns
+margin of the RTL against the clear bound in the sweep of mutant 26 (seed
+12) was measured in that scratch sweep alone, and the bench has no case that
+truncates a slice inside a clear's handshake. The four-state runs of the
+bench (``make bench-4state``) were not repeated after the change.

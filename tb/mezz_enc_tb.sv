@@ -1065,6 +1065,11 @@ module mezz_enc_tb;
     join
     wait_output(slices_done + expected.size(), 3 * SLICE_SAMPLES, name);
 
+    // Write the unused bits of CTRL
+    // Bits 3 and 4 are the clear bits of STATUS, and in CTRL they must clear nothing.
+    write_ok(CTRL, 32'hFFFF_FFFE);
+    repeat (12) @(negedge hclk);
+
     // Sticky bits, unless the case itself cleared them
     read_status(status);
     if (name == "truncate") begin
