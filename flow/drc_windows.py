@@ -91,12 +91,38 @@ def read_run(folder):
     }
 
 
+def cells_by_window(def_path, width, height, columns, rows):
+    """Logic cells of a DEF (no fill, decap, tap or macro) by the window of their origin."""
+    pitch_x = width / columns
+    pitch_y = height / rows
+    counts = {}
+    units = 1000
+    with open(def_path) as handle:
+        text = handle.read()
+    match = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if match:
+        units = int(match.group(1))
+    start = text.index("\nCOMPONENTS")
+    end = text.index("END COMPONENTS")
+    for entry in text[start:end].split(" - ")[1:]:
+        fields = entry.split()
+        if fields[1].startswith(("FILLER", "DECAP", "TAPCELL", "fakeram")):
+            continue
+        place = re.search(r"(PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+        if not place:
+            continue
+        window = (int(int(place.group(2)) / units // pitch_x), int(int(place.group(3)) / units // pitch_y))
+        counts[window] = counts.get(window, 0) + 1
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run with the drc check")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--grid", nargs=2, type=int, required=True, metavar=("COLUMNS", "ROWS"))
     parser.add_argument("--left", help="write the windows never drawn to this file")
+    parser.add_argument("--def", dest="def_path", help="routed DEF, to count the logic cells in the windows judged")
     args = parser.parse_args()
 
     width, height = args.die
@@ -134,6 +160,11 @@ def main():
 
     left = sorted((column, row) for column in range(columns) for row in range(rows) if (column, row) not in covered)
     print(f"{len(covered)} of {columns * rows} windows judged at least once, {len(left)} never drawn")
+    if args.def_path:
+        cells = cells_by_window(args.def_path, width, height, columns, rows)
+        total = sum(cells.values())
+        judged = sum(count for window, count in cells.items() if window in covered)
+        print(f"{judged} of {total} logic cells ({100.0 * judged / total:.1f}%) lie in windows judged at least once")
     if args.left:
         with open(args.left, "w") as handle:
             for column, row in left:
