@@ -3,33 +3,32 @@ Integration notes
 
 These notes are for the chip team that places ``mezz_enc`` as a hard block.
 The ports, the register map, the resets and the crossings are specified in
-*Mezzanine encoder interface* (``doc/interface.rst``); the floorplan, power
-plan and clock plan in *Mezzanine encoder specification* (``doc/plan.rst``).
+*Mezzanine encoder interface*; the floorplan, power plan and clock plan in
+*Mezzanine encoder specification*. Every figure below comes from the release
+run of release 1.0 (``runs/release_1_0.rst``, a fresh clone built with ``make
+signoff``) unless another run is named.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds the routed block from the committed files and writes
-the views to ``build/handoff``. It fails if a view is missing, empty or
-unfinished.
+the views to ``build/handoff``; ``make signoff`` builds them too and then
+checks them. The target fails if a view is missing, empty or unfinished.
 
 =========================  ==============================================================
 File                       Content
 =========================  ==============================================================
 ``mezz_enc.gds``           Layout, with the kit's cell layouts merged. The six fakeram7
                            cells are empty black boxes of their outline: the kit has
-                           only LEF views of them, so the chip's merge must bring their
+                           only LEF views of them, so your merge must bring their
                            layouts.
-``mezz_enc.lef``           Abstract, class BLOCK, 306.72 x 155.52 um. Written without
-                           bloat, so that every reserved M6 and M7 track stays open
-                           (``check_abstract.py`` proves it on every build). Its
-                           obstructions follow the block's own wiring shape by shape,
-                           which makes the file large.
+``mezz_enc.lef``           Abstract, class BLOCK, 306.72 x 155.52 um, origin 0 0, to
+                           be placed in R0 only (see Routing over the block).
 ``mezz_enc_ss.lib``        Timing model at SS (0.63 V, 100 C) with the routed
                            parasitics, from the functional constraints without
                            ``set_driving_cell``, written in a session of its own.
-``mezz_enc_ff.lib``        The same at FF, in a session of its own, so that the fast
-                           model has the fast clock-to-output delays.
+``mezz_enc_ff.lib``        The same at FF (0.77 V, 0 C), in a session of its own, so
+                           that the fast model has the fast clock-to-output delays.
 ``mezz_enc.v``             Routed netlist, with scan.
 ``mezz_enc.spef``          Parasitics of the routed block.
 ``mezz_enc_func.sdc``      Functional constraints as written by the timer, every port
@@ -44,50 +43,181 @@ File                       Content
 Outline and pins
 ----------------
 
-The die is 306.72 x 155.52 um (47,701 um2), fixed at RTL freeze; the core
-sits 2.16 um inside it. ``flow/pin_order.cfg`` gives each edge's stretches:
-``core_clk``, ``core_rst_n`` and ``frame_sync`` at the west end of the north
-edge, the AHB-Lite slave and ``hclk`` at its east end, the pixel input on the
-west edge, the bitstream on the east edge, and the test ports on the south
-edge. North and south pins are on M5, east and west pins on M4, all
-0.024 um wide on the routing tracks.
+The die is 306.72 x 155.52 um (47,701 um2), fixed at RTL freeze, and the
+core sits 2.16 um inside it. North and south pins are on M5, east and west
+pins on M4, each 0.024 um wide on a routing track. Positions are pin centres
+from the block's origin, in um.
 
-Supply and routing
-------------------
+=====================================  =====  =====  ===================
+Pins                                   Edge   Layer  Position
+=====================================  =====  =====  ===================
+``core_clk``                           north  M5     x 9.180
+``core_rst_n``                         north  M5     x 45.996
+``frame_sync``                         north  M5     x 82.812
+``hclk``, ``hresetn``, ``hsel``        north  M5     x 190.188 to 192.636
+``htrans``, ``hwrite``, ``hsize``      north  M5     x 193.884 to 200.028
+``hready``, ``hreadyout``, ``hresp``   north  M5     x 201.276 to 203.724
+``haddr[11:0]``                        north  M5     x 204.972 to 218.556
+``hwdata[31:0]``                       north  M5     x 219.804 to 258.012
+``hrdata[31:0]``                       north  M5     x 259.260 to 297.516
+``pix_valid``, ``pix_sof``             west   M4     y 54.444, 58.668
+``pix_data[9:0]``                      west   M4     y 62.892 to 101.100
+``bs_valid``, ``bs_first``,            east   M4     y 9.324, 11.388,
+``bs_last``                                          13.500
+``bs_data[63:0]``                      east   M4     y 15.564 to 146.172
+``scan_en``, ``test_mode``             south  M5     x 9.180, 11.436
+``scan_in[17:0]``                      south  M5     x 13.644 to 279.132
+``scan_out[17:0]``                     south  M5     x 49.356 to 297.516
+=====================================  =====  =====  ===================
 
-``VDD`` and ``VSS`` are block pins on the M9 straps (1.6 um every 21.6 um);
-M8 carries the horizontal mesh. Signals use M1 to M7. One M6 and one M7 track
-in four is kept free of block wiring over the whole die for chip nets that
-cross the block; the rule check reports any block shape on them.
+``flow/pin_order.cfg`` (``pin_order.cfg`` in the views) gives the order of
+the pins within each stretch.
 
-Clocks and resets
------------------
+Routing over the block
+----------------------
 
-``core_clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other.
-The timing models carry the block's insertion delays; the figures of the last
-routed run are in ``README.rst`` and ``runs/``. The SRAM clock pins are
-clocked ahead of the registers on purpose, which pays the SRAMs' input hold.
+The block routes signals on M1 to M7. One M6 track and one M7 track in four
+stay free of block wiring over the whole block for your nets that cross it:
+from the block's origin, the reserved tracks lie 0.144 um and then every
+0.256 um apart, in y on M6 and in x on M7. The rule check reports any block
+shape on them (rule 5(c), 0 shapes in ``rule_check.txt``).
+
+The abstract gives your router exactly that. M1 to M5 and the vias V1 to V5
+are closed over the whole block, apart from a hole around each signal pin
+(the pin grown by 0.024 um), so you reach a pin along its own track from
+outside. M6 and M7 are closed in strips between the reserved tracks, each
+reserved track open over the whole block with 0.032 um on each side, and V6
+is open where two reserved tracks cross. The M1 to M7 obstructions carry a
+design rule width of the layer's minimum width, so your router keeps only the
+minimum spacing from them, and your wires over the block must be of minimum
+width. V7, M8 and V8 are closed over the block, and M9 is closed between the
+supply straps, 1.0 um clear of them. Place the block in R0 at an origin on a
+multiple of 8.64 um with the kit's track offsets, so that your tracks fall on
+the block's; a flipped block would put its M5 pins 0.024 um and its M6 tracks
+0.032 um off your tracks.
+
+In a test die of 622.08 x 311.04 um with the abstract placed at (155.52,
+77.76) um, 20 nets crossing west to east and 20 crossing north to south
+routed on one reserved M6 or M7 track each, with no router violation and no
+shape over the block off a reserved track (``runs/abstract_trial.rst``).
+``make abstract-trial`` repeats it.
+
+Power
+-----
+
+``VDD`` and ``VSS`` are pins on the M9 straps (1.6 um wide, every 21.6 um,
+14 straps of each). Connect them from above, or run your own M9 straps onto
+them across the block's edge. M8 carries the block's horizontal mesh.
+
+=====================================  ====================================
+Figure                                 Value
+=====================================  ====================================
+Power at the workload, TT              86.1 mW, of it 72.9 mW in the SRAM
+                                       macros (estimate)
+Supply current, ``VDD`` and ``VSS``    123 mA each at 0.7 V
+Block's own static drop, ``VDD``       2.22% (15.5 mV)
+Block's own static drop, ``VSS``       2.09% (14.7 mV)
+=====================================  ====================================
+
+The power comes from the ``workload`` run's activity (a run without cell
+delays, so glitch power is left out) at TT. The drop is the block's own,
+computed with ideal supplies at its 14 M9 pin shapes per net; your grid's
+drop to those straps comes on top, and the two must stay within your budget
+together.
+
+Timing
+------
+
+``core_clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each
+other. The port budgets of the functional constraints count from the mean
+arrival of the block's own registers, so a register of yours clocked at that
+arrival sees the budget below. The slack is the block's own, from the
+sign-off run, at SS for setup and at FF for hold, worst over the group.
+
+=====================================  ========  ==========  ===========  ==========
+Ports                                  Clock     Budget      Setup slack  Hold slack
+                                                 (max, ns)   SS (ps)      FF (ps)
+=====================================  ========  ==========  ===========  ==========
+``pix_valid``, ``pix_sof``,            core_clk  0.40 in     +344.1       +22.5
+``pix_data``
+``bs_valid``, ``bs_first``,            core_clk  0.45 out    +196.1       +87.7
+``bs_last``, ``bs_data``
+``frame_sync``                         core_clk  0.50 out    +222.1       +102.5
+AHB inputs                             hclk      1.2 in      +709.5       +19.9
+``hreadyout``, ``hresp``, ``hrdata``   hclk      1.2 out     +582.4       +66.7
+=====================================  ========  ==========  ===========  ==========
+
+The sign-off's tables list a port only where it ends an endpoint's worst
+path; ``runs/timing_models.rst`` gives every port in the flow's timer.
+``hresetn`` is timed as an ``hclk`` input too: its recovery slack is
++1,079 ps at SS and its removal slack +22.7 ps at FF, at the two flops of its
+synchronizer. ``core_rst_n`` is bounded by a maximum delay of 1 ns to the
+first flop of its synchronizer.
+
+Clock insertion delay, as the sign-off measures it to the registers (the same
+in ``func`` and ``shift``, which differ in period only):
+
+==========  ======  ======  ======
+Clock       SS      TT      FF
+==========  ======  ======  ======
+core_clk    262 ps  197 ps  161 ps
+hclk        149 ps  112 ps  91 ps
+==========  ======  ======  ======
+
+The timing models match the routed block's own timing to within 1 ps at the
+pixel, bitstream, ``frame_sync`` and AHB ports, at SS and at FF
+(``make model-check``, ``runs/timing_models.rst``). Their setup and hold arcs
+include the block's 5% derates, but their clock-to-output arcs do not, so
+derate the ``mezz_enc`` instance's cell and net delays at the top as the
+block does (``-early 0.95``, ``-late 1.05``). If you exempt the instance,
+outputs read up to 37 ps early at SS, and output hold looks up to 27 ps (SS)
+or 15 ps (FF) better than it is. Timed against the functional budgets with
+your registers at the block's mean register arrival, the models give the
+block's input slack to within 0.6 ps, and an output slack 5 to 25 ps below
+the block's own, because a model cannot carry the clock path that the
+block's launching register shares with its reference register. The models
+cover the functional mode at SS and FF. They were checked at a 10 fF load and
+the driving cell's slew; their clock tree paths, minimum period and pin
+limits were not checked.
+
+Resets
+------
+
+Both resets are active low, and both clocks must run during a reset.
 
 ``core_rst_n`` may change at any time: it enters a two-flop synchronizer on
-``core_clk`` and takes effect from the third rising edge that samples it at
-0. ``hresetn`` is an ``hclk`` input that the fabric releases on ``hclk``; it
-asserts at once. Both resets last at least four cycles of their clock, with
-both clocks running.
+``core_clk`` as data, the core's registers take their reset values from the
+third rising edge that samples it at 0, and ``bs_valid`` and ``frame_sync``
+are 0 from the fourth. Hold it low for at least 4 ``core_clk`` cycles.
+``hresetn`` is an ``hclk`` input that your fabric releases on ``hclk``; hold
+it low for at least 4 ``hclk`` cycles. The two may be asserted together, in
+any order and overlap, and each may be asserted alone. After ``hresetn``
+rises, the first transfer may see up to four wait states.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in the functional mode. In scan shift both
-are 1 and both clocks run at 10 ns; the 18 chains (16 on ``core_clk``, 2 on
-``hclk``) enter at ``scan_in[17:0]`` and leave at ``scan_out[17:0]``. While
-``test_mode`` is 1 both reset synchronizers are bypassed, so the tester drives
-the registers' resets from the reset ports; while ``scan_en`` is 1 every clock
-gate is open.
+``test_mode`` and ``scan_en`` are 0 in the functional mode. In scan shift
+both are 1 and both clocks run at 10 ns. The 18 chains (16 on ``core_clk``
+of 609 or 610 flops, 2 on ``hclk`` of 561 and 562) enter at
+``scan_in[17:0]`` and leave at ``scan_out[17:0]``; ``scan_chains.json``
+lists each chain's flops from ``scan_in`` to ``scan_out``. The scan flops
+have only an inverting output, so each flop passes its value on inverted;
+the shift simulation of the final netlist loads a distinct pattern
+into every position, reads every flop back and compares it with the position
+that ``scan_chains.json`` gives. While ``test_mode`` is 1 both reset
+synchronizers are bypassed, so the tester drives the registers' resets from
+the reset ports; while ``scan_en`` is 1 every clock gate is open. Capture is
+the functional logic with ``scan_en`` at 0; it is covered by the equivalence
+proof of the final netlist and was not simulated.
 
 Limits of the views
 -------------------
 
 * The SRAM macros have typical timing views only and abstract layouts, so
   their paths, their power and the IR drop are estimates, and DRC at their
-  edges was judged against their outline alone.
-* The DRC deck ran on a sample of the die's windows, as sign-off draws them.
+  edges was judged against their outline alone. The GDS leaves out their
+  layouts.
+* The sign-off's DRC deck runs on a sample of the die's 10 um windows; the
+  windows judged so far are listed in ``runs/drc_windows.rst``.
+* One set of RC rules serves the slow and the fast corner.

@@ -25,3 +25,4 @@ clock_stacks_ignore_latency,clock_via_stacks.rst,3,18,final,-71.4,,12.6,0,,,
 clock_stacks_clearance,clock_via_stacks.rst,3,18,final,24.6,0.0,13.9,0,,,
 clock_stacks_eco,clock_via_stacks.rst,3,18,final (GDS),24.6,0.0,13.9,0,,,
 signoff_frozen,signoff_frozen.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893
+release_1_0,release_1_0.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893

@@ -9,7 +9,7 @@ mezz_enc,exceptions,14
 mezz_enc,hold_slack_ns,0.013693
 mezz_enc,max_delays_ns,11
 mezz_enc,period_ns,1
-mezz_enc,power_mw,86.0813
+mezz_enc,power_mw,86.0744
 mezz_enc,setup_slack_ns,0.032732
 mezz_enc,synth_cells,43269
 mezz_enc,timed_endpoints,46453
