@@ -102,10 +102,14 @@ covers it. Runs of the testbench are named by their plusargs
        written, and the abstract is written without bloat, so that its M6 and
        M7 obstructions are the block's own shapes. With the obstructions kept
        the abstract covered the whole of both layers, and with the default
-       bloat the via stacks' pads still covered 60 reserved tracks.
-     - ``make check-abstract`` on the placed design, and ``make
-       check-abstract-bad``, which keeps the obstructions and must fail (run
-       ``abstract_reserved_tracks``)
+       bloat the via stacks' pads still covered 60 reserved tracks. The
+       abstract is now written by the project's own script, with M6 and M7
+       closed in strips between the reserved tracks and M1 to M5 closed
+       apart from pin access.
+     - ``make check-abstract`` on the placed design, ``make
+       check-abstract-bad`` with a covered track, a hole and a buried pin,
+       which must fail, and ``make abstract-trial`` (runs
+       ``abstract_reserved_tracks`` and ``abstract_trial``)
 
 Points raised without a failing case
 ------------------------------------

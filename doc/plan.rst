@@ -468,9 +468,10 @@ Manufacturability rules
   (0.054 um) of placement padding on each side. The query counts the clock pin,
   whose LEF use is CLOCK, so the scan flops are included.
 * Every fourth M6 and M7 track carries a routing obstruction over the whole
-  die (607 M6 and 1,198 M7 tracks on the current outline). The obstructions are
-  released before a LEF abstract is written, and the abstract is written
-  without bloat, so that the chip router sees the reserved tracks open.
+  die (607 M6 and 1,198 M7 tracks on the current outline). The LEF abstract
+  closes M1 to M5 over the whole block apart from pin access, and M6 and M7
+  in strips between the reserved tracks, so that the chip router sees the
+  reserved tracks open and nothing else.
 * Every clock net above the last buffer level is set to M5 to M7 once the
   tree is built.
 
