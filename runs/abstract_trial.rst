@@ -105,6 +105,10 @@ the abstract. It is true of the block, because every M6 and M7 shape of the
 block is 0.032 um wide and the check finds no wider shape on M1 to M7 within
 the wide spacing of the die's edge.
 
+In the release run (``runs/release_1_0.rst``) ``make signoff`` wrote the
+abstract again from its own routed database, 154,756 bytes, and the check
+and the trial gave the same result lines.
+
 Not checked
 -----------
 

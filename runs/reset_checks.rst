@@ -67,6 +67,10 @@ Both in traffic     both at one instant, 4 and   sample 288 of slice 1 in, 6 of 
 The same check on the placed netlist, the target's default input, passed
 with the same phase figures in 11 s.
 
+The release run (``runs/release_1_0.rst``) repeated ``make xcheck`` and
+``make xcheck-bad`` on its final netlist: all four phases passed, and every
+bad netlist failed as it must.
+
 Bad inputs
 ----------
 

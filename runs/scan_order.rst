@@ -72,6 +72,9 @@ QN. The same simulation then ran more than fifty times slower and passed the
 check's 1,200 s limit after 15 of 21 loads, so the check failed on time. QN
 follows that net by the models' 20 ps, and it is read 5 ns after the edge.
 
+The release run (``runs/release_1_0.rst``) repeated ``make scan-sim`` and
+``make scan-sim-bad`` on its final netlist with the same result lines.
+
 Bad inputs
 ----------
 

@@ -108,6 +108,10 @@ other port). Sign-off extracts its own parasitics and picked other reference
 registers (``u_packer.bs_data[33]`` for ``core_clk``), which is why its output
 slack reads 9 to 33 ps better than the flow's timer.
 
+The release run (``runs/release_1_0.rst``) repeated ``make model-check`` and
+``make model-check-bad`` on its own build, and the comparison came out the
+same, line for line.
+
 Bad input
 ---------
 
