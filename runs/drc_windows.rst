@@ -4,7 +4,7 @@ DRC windows
 On a die of this size the sign-off's DRC check runs the kit's deck on a fifth
 of the die's 10 um windows: 100 of 496 (31 columns of 9.89 um by 16 rows of
 9.72 um). ``--seed N`` draws other windows. To judge more of the die, the
-check was run on its own with six further seeds, each in a folder of its
+check was run on its own with eight further seeds, each in a folder of its
 own::
 
    signoff run signoff/mezz_enc.toml --only drc --seed N -j 5..8 --out build/drc_seedN
@@ -36,29 +36,32 @@ seed 3      100    19           190          0               29,187      1422 s
 seed 4      100    12           202          0               26,753      1382 s
 seed 5      100    14           216          0               26,811      1298 s
 seed 6      100    6            222          0               28,832      1593 s
+seed 7      100    6            228          0               26,614      1302 s
+seed 8      100    9            237          0               27,574      1311 s
 ==========  =====  ===========  ===========  ==============  ==========  ======
 
 The default draw is the one of the whole sign-off of the frozen RTL
 (``build/signoff_full``). The times are wall times with other work on the
 machine. ``flow/drc_windows.py`` ends with::
 
-   222 of 496 windows judged at least once, 274 never drawn
-   47387 of 48859 logic cells (97.0%) lie in windows judged at least once
+   237 of 496 windows judged at least once, 259 never drawn
+   47793 of 48859 logic cells (97.8%) lie in windows judged at least once
 
 No marker was found, so nothing in the flow was changed.
 
 What remains
 ------------
 
-274 windows were never judged. The draw is not uniform: it favours windows
-with many cells. The windows drawn four times or more held about 300 logic
-cells each, those drawn once about 65, and those never drawn about 5. Of the 274, 70 lie wholly over
-the SRAM macros (of 79 such windows, one was drawn), 71 partly, and 133 over
-no macro, 46 of those on the die's edge. Each further seed took 18 to 27
-minutes on five to eight cores and added fewer new windows than the one
-before (43, 28, 19, 12, 14, 6), so closing the rest by seeds would take
-many hours. The 274 windows stay unjudged by the deck; they hold 3.0% of the
-logic cells, the macros' outlines and pins, straps and fill.
+259 windows were never judged. The draw is not uniform: it favours windows
+with many cells. After the first seven runs, the windows drawn four times or
+more held about 300 logic cells each, those drawn once about 65, and those
+never drawn about 5 (4.1 after all nine). Of the 259, 69 lie wholly over the
+SRAM macros (of 79 such windows, ten were drawn), 64 partly, and 126 over no
+macro, 45 of those on the die's edge. Each further seed took 18 to 27
+minutes on five to eight cores and added few new windows (43, 28, 19, 12,
+14, 6, 6 and 9), so closing the rest by seeds would take many hours. The 259
+windows stay unjudged by the deck; they hold 2.2% of the logic cells, the
+macros' outlines and pins, straps and fill.
 
 The windows over the macros hold the macros as black boxes (their LEF pins),
 the power straps above them and the router's wires over them; the rule
