@@ -158,9 +158,9 @@ Not checked, and open
 * The SRAM macros have typical timing views only and abstract layouts: their
   paths, power and IR drop are estimates, they are black boxes in the GDS,
   the DRC and the LVS, and the GDS leaves out their layouts.
-* The DRC deck of this run judged 100 of the 496 windows; with eight further
-  seeds, 237 windows (97.8% of the logic cells) have been judged, none with a
-  marker (``runs/drc_windows.rst``). 259 windows were never judged.
+* The DRC deck of this run judged 100 of the 496 windows; with sixteen further
+  seeds, 282 windows (99.0% of the logic cells) have been judged, none with a
+  marker (``runs/drc_windows.rst``). 214 windows were never judged.
 * The sign-off's ``rtl`` check leaves 645 compare points of the synthesized
   netlist to random cycles; the project's own proof covers the final netlist
   against the RTL (``runs/equivalence_final.rst``).
