@@ -34,3 +34,7 @@ bench-4state:
 # Netlist simulations in Poppy
 SCAN_SIM = tools/scan_sim.sh
 XCHECK = tools/xcheck.sh
+
+# Functional ECO: the router's own netlist update
+PNR_ECO_NETLIST = tools/eco_netlist.tcl
+export PNR_ECO_NETLIST

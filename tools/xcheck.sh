@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 netlist=${1:?netlist}
 out=${2:?output folder}
 limit_s=${XCHECK_LIMIT_S:-1200}
+bench=${XCHECK_TB:-tests/netlist/xcheck_tb.sv}
 threads=${SIM_THREADS:-4}
 mkdir -p "$out"
 [ -s "$netlist" ] || { echo "FAIL: $netlist not found"; exit 1; }
@@ -14,7 +15,7 @@ mkdir -p "$out"
 # Prepare the cell models
 python3 tests/netlist/cell_models.py "$netlist" "$out/cells" --skip fakeram7_256x256 fakeram7_64x256
 printf '%s\n' "$out/cells/kit_cells.v" tb/mezz_enc_tb_pkg.sv tb/fakeram7_256x256.sv tb/fakeram7_64x256.sv \
-  "$netlist" tests/netlist/xcheck_tb.sv > "$out/files.f"
+  "$netlist" "$bench" > "$out/files.f"
 
 # Simulate from X with the specify blocks off
 echo "simulating $netlist in Poppy, log in $out/xcheck.log"
