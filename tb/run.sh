@@ -5,19 +5,20 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=${TB_BUILD:-build/tb}
+design=${DESIGN_JSON:-design.json}
 jobs=${TB_JOBS:-4}
 only=${1:-}
 mkdir -p "$out/logs"
 
 # Take the files and runs from design.json
-mapfile -t files < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))')
-mapfile -t runs < <(python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["bench"]["plusargs"]))')
-period=$(python3 -c 'import json; d = json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
+mapfile -t files < <(python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["files"] + d["bench"]["files"]))')
+mapfile -t runs < <(python3 -c 'import json; d = json.load(open("'"$design"'")); print("\n".join(d["bench"]["plusargs"]))')
+period=$(python3 -c 'import json; d = json.load(open("'"$design"'")); print(d["clocks"][0]["period_ns"])')
 
 # Build once
 echo "building the testbench in $out/obj"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD \
-  --x-initial unique --x-assign unique -j "$jobs" --top-module mezz_enc_tb \
+  --assert --x-initial unique --x-assign unique -j "$jobs" --top-module mezz_enc_tb \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir "$out/obj" -o bench \
   sim/cells/*.sv "${files[@]}" > "$out/build.log" 2>&1 || { grep -m 20 '%Error' "$out/build.log"; exit 1; }
 
