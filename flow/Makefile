@@ -178,7 +178,9 @@ $(call STAGE_DB,9_stack_eco): $(call STAGE_DB,9_route) flow/9_stack_eco.tcl flow
 	$(call PNR_STAGE,9_stack_eco)
 	$(call CHECK_LOG,9_stack_eco)
 
-final: $(call STAGE_DB,10_final) final-timing $(FLOW_BUILD)/10_final.gds doc/figures/routed.png
+ROUTED_PICTURE ?= doc/figures/routed.png
+
+final: $(call STAGE_DB,10_final) final-timing $(FLOW_BUILD)/10_final.gds $(ROUTED_PICTURE)
 
 $(call STAGE_DB,10_final): $(call STAGE_DB,9_stack_eco) flow/10_final.tcl flow/test_pin_setup.tcl flow/clock_layers.tcl
 	$(call PNR_STAGE,10_final)
@@ -196,7 +198,7 @@ $(FLOW_BUILD)/10_final.gds: $(call STAGE_DB,10_final) flow/gds_merge.py
 	  || (tail $(FLOW_BUILD)/10_gds.log; rm -f $@; exit 1)
 	@grep -E "FAIL|black boxes|wrote" $(FLOW_BUILD)/10_gds.log
 
-doc/figures/routed.png: $(call STAGE_DB,10_final) flow/routed_picture.tcl
+$(ROUTED_PICTURE): $(call STAGE_DB,10_final) flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/routed_full.png openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail $(FLOW_BUILD)/routed_picture.log; exit 1)
 	convert $(FLOW_BUILD)/routed_full.png -colors 8 $@
 	@echo "wrote $@ from $(FLOW_BUILD)/10_final.def"
@@ -237,8 +239,8 @@ HANDOFF_MODEL = mkdir -p $(HANDOFF)/work && sed '/set_driving_cell/d' $(FUNC_SDC
 HANDOFF_SDC_MODE = CORNER_LIBS="$(SS_LIBS) $(MACRO_LIBS)" MODE_SDC=$(2) HANDOFF_SDC=$(HANDOFF)/$(DESIGN_TOP)_$(1).sdc \
   FLOW_STAGE=sdc_$(1) $(PNR) flow/handoff_sdc.tcl > $(HANDOFF)/work/sdc_$(1).log 2>&1 || (tail $(HANDOFF)/work/sdc_$(1).log; exit 1)
 
-.PHONY: handoff
-handoff: final flow/timing_model.tcl flow/handoff_sdc.tcl flow/abstract.tcl
+.PHONY: handoff-views
+handoff-views: final flow/timing_model.tcl flow/handoff_sdc.tcl flow/abstract.tcl
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(FLOW_BUILD)/10_final.gds $(HANDOFF)/$(DESIGN_TOP).gds

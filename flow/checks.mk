@@ -74,6 +74,6 @@ slvt-count-bad:
 handoff-bad:
 	rm -rf $(CHECKS_BUILD)/bad/handoff
 	mkdir -p $(CHECKS_BUILD)/bad/handoff
-	cp build/handoff/*.sdc build/handoff/*.cfg build/handoff/*.json build/handoff/mezz_enc.v $(CHECKS_BUILD)/bad/handoff/
-	head -c 4000 build/handoff/mezz_enc_ss.lib > $(CHECKS_BUILD)/bad/handoff/mezz_enc_ss.lib
+	cp $(HANDOFF)/*.sdc $(HANDOFF)/*.cfg $(HANDOFF)/*.json $(HANDOFF)/mezz_enc.v $(CHECKS_BUILD)/bad/handoff/
+	head -c 4000 $(HANDOFF)/mezz_enc_ss.lib > $(CHECKS_BUILD)/bad/handoff/mezz_enc_ss.lib
 	python3 flow/expect_failure.py python3 flow/handoff_list.py $(CHECKS_BUILD)/bad/handoff
