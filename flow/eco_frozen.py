@@ -25,8 +25,8 @@ def names(items):
 with open(args.out, "w") as out:
     out.write("# Release cells that the ECO replaces, written by flow/eco_frozen.py from the\n")
     out.write("# ECO's change list; make eco-frozen-list writes it anew. The placement check\n")
-    out.write(f"# does not count fill, so the {len(displaced)} filler and decap cells that new cells\n")
-    out.write("# displaced are not listed.\n")
+    out.write("# does not count fill, so the filler and decap cells that new cells displaced\n")
+    out.write("# are not listed.\n")
     out.write("[frozen]\nexcept = [\n")
     out.write(names(replaced))
     out.write("]\n")

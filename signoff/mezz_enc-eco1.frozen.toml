@@ -1,7 +1,7 @@
 # Release cells that the ECO replaces, written by flow/eco_frozen.py from the
 # ECO's change list; make eco-frozen-list writes it anew. The placement check
-# does not count fill, so the 579 filler and decap cells that new cells
-# displaced are not listed.
+# does not count fill, so the filler and decap cells that new cells displaced
+# are not listed.
 [frozen]
 except = [
   "_47295_",
