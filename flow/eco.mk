@@ -51,13 +51,13 @@ eco-netlist: $(ECO_FLOW)/eco_1_netlist.odb
 $(ECO_FLOW)/start_chains.txt: $(RELEASE_FLOW)/6_scan_chains.json flow/chain_lines.py
 	python3 flow/chain_lines.py $< $@
 
-$(ECO_FLOW)/eco_1_netlist.odb: $(ECO_FLOW)/eco_target.v $(ECO_FLOW)/start_chains.txt $(ECO_START).odb flow/eco_1_netlist.tcl $(PNR_ECO_NETLIST)
+$(ECO_FLOW)/eco_1_netlist.odb: $(ECO_FLOW)/eco_target.v $(ECO_FLOW)/start_chains.txt $(ECO_START).odb flow/eco_1_netlist.tcl flow/eco_clock.tcl $(PNR_ECO_NETLIST)
 	$(call ECO_STAGE,eco_1_netlist)
 	python3 flow/check_log.py $(ECO_FLOW)/eco_1_netlist.log
 
 eco-place: $(ECO_FLOW)/eco_2_place.odb
 
-$(ECO_FLOW)/eco_2_place.odb: $(ECO_FLOW)/eco_1_netlist.odb flow/eco_2_place.tcl flow/padding.tcl
+$(ECO_FLOW)/eco_2_place.odb: $(ECO_FLOW)/eco_1_netlist.odb flow/eco_2_place.tcl flow/eco_clock.tcl flow/padding.tcl
 	$(call ECO_STAGE,eco_2_place)
 	python3 flow/check_log.py $(ECO_FLOW)/eco_2_place.log
 

@@ -69,137 +69,19 @@ if {![llength $new_flops]} {
   stage_fail "the target netlist adds no flop"
 }
 
-# Trace a clock pin to its port or gate
-# Buffers and inverters pass the clock. The walk returns the port, or the
-# clock gate's name where a gate comes first.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName]]
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      return [list gate [$inst getName]]
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc clock_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set root [clock_root $net]
-    if {[lindex $root 0] ne "gate"} {
-      return [lindex $root 1]
-    }
-    set net [[[[ord::get_db_block] findInst [lindex $root 1]] findITerm CLK] getNet]
-  }
-  return ""
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
-# Find the free-running leaves of each clock
-# A leaf is a net whose every sink is the clock pin of a flop, so that new
-# wire on it stays at the last buffer level. Free-running ones reach their
-# port through buffers alone.
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set sinks 0
-  set others 0
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      incr sinks
-    } else {
-      incr others
-    }
-  }
-  if {!$sinks || $others || $driver eq "" || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$driver getMaster] getName]]} continue
-  set root [clock_root $net]
-  if {[lindex $root 0] ne "port"} continue
-  dict lappend leaves [lindex $root 1] [list $net [center $driver] $sinks]
-}
-dict for {clock list} $leaves {
-  puts "found [llength $list] free-running leaves of $clock"
-}
+source flow/eco_clock.tcl
 
 # Find each new flop's clock
-# The patched netlist clocks every new flop from its port directly, so each
-# takes the nearest free-running leaf of that clock that has room. A leaf
-# keeps to 24 sinks, the size of the tree's own core_clk leaves, so that its
-# delay and the skew stay close to the release's.
-set leaf_limit 24
-set leaf_added {}
+# The patched netlist clocks every new flop from its port directly. The
+# placement stage gives each its leaf, once the flop has its place.
 set clock_of {}
 foreach inst $new_flops {
   set root [clock_root [[$inst findITerm CLK] getNet]]
-  if {[lindex $root 0] ne "port" || ![dict exists $leaves [lindex $root 1]]} {
-    stage_fail "new flop [$inst getName] is clocked from $root, not from a free-running clock"
+  if {[lindex $root 0] ne "port"} {
+    stage_fail "new flop [$inst getName] is clocked from $root, not from a port"
   }
-  set clock [lindex $root 1]
-  dict set clock_of [$inst getName] $clock
-  set here [center $inst]
-  set best ""
-  foreach leaf [dict get $leaves $clock] {
-    lassign $leaf net place sinks
-    set name [$net getName]
-    set count [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
-    if {$sinks + $count >= $leaf_limit} continue
-    set gap [distance $here $place]
-    if {$best eq "" || $gap < [lindex $best 1]} {
-      set best [list $net $gap]
-    }
-  }
-  if {$best eq ""} {
-    stage_fail "every free-running leaf of $clock is full"
-  }
-  lassign $best net gap
-  set clk [$inst findITerm CLK]
-  $clk disconnect
-  $clk connect $net
-  dict incr leaf_added [$net getName]
+  dict set clock_of [$inst getName] [lindex $root 1]
 }
-set clock_report [open $reports/eco_1_clocks.rpt w]
-dict for {clock list} $leaves {
-  foreach leaf $list {
-    lassign $leaf net place sinks
-    set name [$net getName]
-    set count [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
-    puts $clock_report [format "%-8s %-28s %3d sinks %3d new" $clock $name $sinks $count]
-  }
-}
-close $clock_report
-puts "clocked [llength $new_flops] new flops from [dict size $leaf_added] leaves"
 
 # Swap the new flops for scan flops
 proc scan_twin {name} {

@@ -128,6 +128,141 @@ if {$moved} {
   stage_fail "$moved cells of the release moved"
 }
 
+# Clock the new flops
+source flow/eco_clock.tcl
+set new_flops {}
+foreach name [dict keys $added] {
+  set inst [$block findInst $name]
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lappend new_flops $inst
+  }
+}
+
+# Find the free-running leaves of each clock
+# A leaf is a net whose every sink is the clock pin of a flop, so that new
+# wire on it stays at the last buffer level. Free-running ones reach their
+# port through buffers alone.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set sinks 0
+  set others 0
+  set driver ""
+  set places {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+      if {[dict exists $added [[$iterm getInst] getName]]} continue
+      incr sinks
+      lappend places [center [$iterm getInst]]
+    } else {
+      incr others
+    }
+  }
+  if {!$sinks || $others || $driver eq "" || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$driver getMaster] getName]]} continue
+  set root [clock_root $net]
+  if {[lindex $root 0] ne "port"} continue
+  dict lappend leaves [lindex $root 1] [list $net $places $sinks]
+}
+dict for {clock list} $leaves {
+  puts "found [llength $list] free-running leaves of $clock"
+}
+
+# Time the leaves on the placed wires
+# A leaf whose latest register lies within 10 ps of its clock's latest takes
+# a new flop only where no other leaf has room, so that new load does not
+# delay the registers that set the skew.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set late_leaves {}
+dict for {clock list} $leaves {
+  set arrivals [lindex [::clock_arrival::sinks $clock] 1]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  foreach leaf $list {
+    set net [lindex $leaf 0]
+    set times {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+      if {$pin ne "" && [dict exists $arrivals $pin]} {
+        lappend times [dict get $arrivals $pin]
+      }
+    }
+    if {![llength $times] || [tcl::mathfunc::max {*}$times] > $latest - 10.0} {
+      dict set late_leaves [$net getName] 1
+    }
+  }
+  set late 0
+  foreach leaf $list {
+    if {[dict exists $late_leaves [[lindex $leaf 0] getName]]} {
+      incr late
+    }
+  }
+  puts [format "%s: latest register arrival %.1f ps, %d of %d leaves within 10 ps of it" $clock $latest $late [llength $list]]
+}
+
+# Find each new flop's clock
+# The patched netlist clocks every new flop from its port directly, so each
+# takes the free-running leaf of that clock that has room and whose nearest
+# register lies nearest its legal place, so that the leaf gains little wire. A leaf
+# keeps to 24 sinks, the size of the tree's own core_clk leaves, so that its
+# delay and the skew stay close to the release's.
+set leaf_limit 24
+set leaf_added {}
+foreach inst $new_flops {
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {[lindex $root 0] ne "port" || ![dict exists $leaves [lindex $root 1]]} {
+    stage_fail "new flop [$inst getName] is clocked from $root, not from a free-running clock"
+  }
+  set clock [lindex $root 1]
+  set here [center $inst]
+  set best ""
+  foreach pass {early any} {
+    if {$best ne ""} break
+    foreach leaf [dict get $leaves $clock] {
+      lassign $leaf net places sinks
+      set name [$net getName]
+      set count [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
+      if {$sinks + $count >= $leaf_limit || ($pass eq "early" && [dict exists $late_leaves $name])} continue
+      set gap ""
+      foreach place $places {
+        set step [distance $here $place]
+        if {$gap eq "" || $step < $gap} {
+          set gap $step
+        }
+      }
+      if {$best eq "" || $gap < [lindex $best 1]} {
+        set best [list $net $gap]
+      }
+    }
+  }
+  if {$best eq ""} {
+    stage_fail "every free-running leaf of $clock is full"
+  }
+  lassign $best net gap
+  set clk [$inst findITerm CLK]
+  $clk disconnect
+  $clk connect $net
+  dict incr leaf_added [$net getName]
+}
+set clock_report [open $reports/eco_2_clocks.rpt w]
+dict for {clock list} $leaves {
+  foreach leaf $list {
+    lassign $leaf net places sinks
+    set name [$net getName]
+    set count [expr {[dict exists $leaf_added $name] ? [dict get $leaf_added $name] : 0}]
+    puts $clock_report [format "%-8s %-28s %3d sinks %3d new" $clock $name $sinks $count]
+  }
+}
+close $clock_report
+puts "clocked [llength $new_flops] new flops from [dict size $leaf_added] leaves"
+
+
 # Report how far the new cells went
 set report [open $reports/eco_2_place.rpt w]
 foreach name [dict keys $added] {
