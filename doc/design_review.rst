@@ -129,3 +129,149 @@ These were suspected and not shown. The specification now states each.
 Still open to be shown by a run: IR drop with the via landing pads kept
 between the reserved tracks, the local density of the cost-lane region at
 the chosen ``NUM_CAND``, and whether the lane multipliers close at SS in LVT.
+
+Release 1.1: slice counter
+--------------------------
+
+The change that adds ``SLICE_COUNT`` was read twice before its RTL was
+written: the change request itself (E1 to E4), then the request with the plan
+of the change and a first draft of its RTL (F1 to F14), each by a reader with
+no part in it. Findings are kept with their fix and the test or run that
+covers them. The ECO's own runs are recorded in the release 1.1 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core reset at a count of 2 (Gray 0011) clears two bits at one edge,
+       and an ``hclk`` edge between them reads 3 or 1.
+     - high
+     - ``enc_count_sync`` takes a value only when two successive
+       synchronized samples agree. A read that meets a core reset returns the
+       old count or 0.
+     - ``make count-sync`` (resets at 2, 5, 10, 21, 0x5555 and random counts
+       with skewed bits), ``make count-sync-bad``, and the bench's reset runs
+       at counts 2 and 5
+   * - E2
+     - The nearest clock driver of a new ``hclk`` flop is a write-enable
+       gate, so the synchronizer would tick only on writes.
+     - high
+     - Each new flop takes the nearest free-running leaf of the clock that
+       the patched netlist gives it.
+     - ECO placement stage report ``eco_2_clocks.rpt``, the sign-off's
+       ``clocks`` and ``crossings`` on the ECO
+   * - E3
+     - The frozen placement check fails on any start cell removed, and the
+       address decode and read multiplexer must change.
+     - medium
+     - The start is release 1.0's routed DEF; the replaced cells are named
+       from the netlist difference in the plan and listed under ``except``.
+     - sign-off ``frozen`` and its goals on the ECO
+   * - E4
+     - CI left the changed RTL without coverage and mutants.
+     - medium
+     - CI runs coverage and mutants for the ECO configuration, and lock,
+       design and bench for release 1.0.
+     - ``make ci``
+   * - F1
+     - Simulation of the whole design changes all Gray bits at one instant,
+       so the reset tests pass even without the agreement filter.
+     - high
+     - A unit bench of ``enc_count_sync`` gives each Gray bit its own delay
+       and a random value near the edge, and walks all 65,536 values. It is
+       a simulation, not a proof.
+     - ``make count-sync``, and ``make count-sync-bad``, in which a copy
+       without the filter lets torn values through
+   * - F2
+     - The ECO adds scan hops and synchronizer stages, the short paths that
+       set hold at FF, with no hold repair.
+     - high
+     - The ECO's route stage repairs slew, setup and hold on the nets of the
+       change, with the flow's hold margin.
+     - the sign-off's ``slack`` on the ECO at FF in both modes
+   * - F3
+     - The nearest net named as a leaf drives clock gates, buffers or SRAM
+       clock buffers, and one leaf would take every new flop.
+     - high
+     - A leaf must drive only flop clock pins and keeps to 24 sinks; the
+       choice is made after placement and leaves out the latest leaves.
+     - ``eco_2_clocks.rpt``, rule 5(a), the sign-off's ``clocks``, the spread
+       at the registers in ``10_clock_tree.rpt``
+   * - F4
+     - The read data written last in the priority chain is not what an
+       OR-ed patch of ``hrdata`` gives from an unreachable state.
+     - medium
+     - ``hrdata`` ORs the count, gated by ``phase_count``, after the chain.
+     - equivalence of the ECO's final netlist
+   * - F5
+     - The Gray assertions fire from a random start, and a check of
+       ``count_held`` would reach inside the design.
+     - medium
+     - Both assertions are inductive, from the reset on. The bench checks
+       each read at the ports against its own count.
+     - the bench's reset runs with random starts
+   * - F6
+     - A last word taken at the third edge of a core reset was neither
+       counted nor excluded by the interface.
+     - medium
+     - The interface says it is not counted, and words at the first two
+       edges are counted and then cleared.
+     - ``test=reset_sweep`` and the four-state check's own count model
+   * - F7
+     - After power-up the count is undefined, X in four-state runs.
+     - medium
+     - The interface says so, until the bound after the first core reset.
+       The four-state check reads it after the bound and requires no X.
+     - ``make xcheck`` on the ECO's netlist, ``make eco-xcheck-count-bad``
+   * - F8
+     - The four-state check and the bench expected revision 1, an ERROR at
+       0x028 and no new first stages in the chain list.
+     - medium
+     - Patches for the bench and the four-state check; the chain list gains
+       the synchronizer's first stages; unmapped neighbours of 0x028 get
+       ERROR.
+     - ``make xcheck``, ``make scan-sim`` on the ECO, ``test=regs``
+   * - F9
+     - The bench has twelve runs, the most allowed, and a case at count 5
+       first sends five slices.
+     - medium
+     - The new cases are folded into the existing runs.
+     - bench run times in the run record
+   * - F10
+     - CI in series would pass its 20-minute aim.
+     - medium
+     - The two configurations' function checks run side by side.
+     - CI's log
+   * - F11
+     - The synchronizer was written inline.
+     - low
+     - ``enc_count_sync`` holds it, with no reset.
+     - ``crossings`` on the ECO
+   * - F12
+     - A crossing entry for a merged top bit is not needed.
+     - low
+     - Only ``u_slice_count.count_gray`` is listed.
+     - ``crossings`` on the ECO
+   * - F13
+     - The bound rests on the routed delay, and ``phase_count`` does take
+       ``hresetn``.
+     - low
+     - The interface takes edges at the register clock pins; the plan gives
+       the routed delay and corrects the statement.
+     - the sign-off's crossing delay on the ECO
+   * - F14
+     - A draft patch held a file with local paths.
+     - low
+     - Removed.
+     - ``make signoff`` from a fresh clone
+
+Points raised without a failing case: the ``hrdata`` output hold falls but
+still meets, chains stay within 650 flops, an increment one core cycle before
+a reset gives one mixed sample at most, and writes to 0x028 are refused.
+Each is measured in the release 1.1 run record.

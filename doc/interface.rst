@@ -90,7 +90,7 @@ nothing, when:
 
 * its address is not in the register map, or ``haddr[1:0]`` is not 0;
 * ``hsize`` is not a word (``3'b010``);
-* it writes ``ID``;
+* it writes ``ID`` or ``SLICE_COUNT``;
 * it writes the programmed set (``BUDGET``, ``SCALE*``, ``LUMA_W*``,
   ``CHROMA_W*``) while ``COMMIT_PENDING`` or ``LOAD_BUSY`` is 1, or when its
   address phase falls in the data phase of a write of 1 to ``COMMIT``.
@@ -105,27 +105,28 @@ Register map
 Addresses are byte addresses in ``haddr``. Bits not listed read 0 and
 ignore writes.
 
-========  ==========  ======  ======  ==========  ==================================================
-Address   Name        Bits    Access  Reset       Description
-========  ==========  ======  ======  ==========  ==================================================
-0x000     CTRL        0       R/W     0           write 1: COMMIT; reads ``COMMIT_PENDING``
-0x004     STATUS      0       RO      0           ``COMMIT_PENDING``: a commit awaits the core
-0x004     STATUS      1       RO      1           ``LOAD_BUSY``: the core holds a load outstanding
-0x004     STATUS      2       RO      1           ``CORE_DEFAULTS``: the core uses reset values
-0x004     STATUS      3       W1C     0           ``TRUNCATED``: a slice was truncated
-0x004     STATUS      4       W1C     0           ``DROPPED``: a slice was dropped
-0x008     ID          31:0    RO      see text    ``0x4D45`` in 31:16, ``NUM_CAND`` in 15:8, 1 in 7:0
-0x00C     BUDGET      11:0    R/W     none        slice budget in words, clamped to 8 to 2,048 when written
-0x010     SCALE0      7:0     R/W     none        candidate scale 0 (0 acts as 1)
+========  ===========  ======  ======  ==========  ==================================================
+Address   Name         Bits    Access  Reset       Description
+========  ===========  ======  ======  ==========  ==================================================
+0x000     CTRL         0       R/W     0           write 1: COMMIT; reads ``COMMIT_PENDING``
+0x004     STATUS       0       RO      0           ``COMMIT_PENDING``: a commit awaits the core
+0x004     STATUS       1       RO      1           ``LOAD_BUSY``: the core holds a load outstanding
+0x004     STATUS       2       RO      1           ``CORE_DEFAULTS``: the core uses reset values
+0x004     STATUS       3       W1C     0           ``TRUNCATED``: a slice was truncated
+0x004     STATUS       4       W1C     0           ``DROPPED``: a slice was dropped
+0x008     ID           31:0    RO      see text    ``0x4D45`` in 31:16, ``NUM_CAND`` in 15:8, revision in 7:0
+0x00C     BUDGET       11:0    R/W     none        slice budget in words, clamped to 8 to 2,048 when written
+0x010     SCALE0       7:0     R/W     none        candidate scale 0 (0 acts as 1)
 ...       ...
-0x024     SCALE5      7:0     R/W     none        candidate scale 5
-0x100     LUMA_W0     31:0    R/W     none        luma weights 0 to 3, weight ``4n+j`` in bits ``8j+7:8j``
+0x024     SCALE5       7:0     R/W     none        candidate scale 5
+0x028     SLICE_COUNT  15:0    RO      0           slices sent since the core's last reset (release 1.1)
+0x100     LUMA_W0      31:0    R/W     none        luma weights 0 to 3, weight ``4n+j`` in bits ``8j+7:8j``
 ...       ...
-0x13C     LUMA_W15    31:0    R/W     none        luma weights 60 to 63
-0x140     CHROMA_W0   31:0    R/W     none        chroma weights 0 to 3
+0x13C     LUMA_W15     31:0    R/W     none        luma weights 60 to 63
+0x140     CHROMA_W0    31:0    R/W     none        chroma weights 0 to 3
 ...       ...
-0x17C     CHROMA_W15  31:0    R/W     none        chroma weights 60 to 63
-========  ==========  ======  ======  ==========  ==================================================
+0x17C     CHROMA_W15   31:0    R/W     none        chroma weights 60 to 63
+========  ===========  ======  ======  ==========  ==================================================
 
 ``BUDGET``, ``SCALE*``, ``LUMA_W*`` and ``CHROMA_W*`` form the programmed set.
 They have no reset and hold their values through ``hresetn``, so you must
@@ -136,9 +137,42 @@ A COMMIT written while ``COMMIT_PENDING`` or ``LOAD_BUSY`` is 1 has no effect.
 The reset values of STATUS bits 1 and 2 are those shown while ``hresetn`` is
 0; after the fabric reset they follow the core within four ``hclk`` cycles.
 
+The revision in ``ID`` bits 7:0 is 1 in release 1.0 and 2 in release 1.1.
+
 Writing 1 to ``TRUNCATED`` or ``DROPPED`` clears it. The clear crosses to the
 core, so the bit reads 0 within eight ``hclk`` and four ``core_clk`` cycles.
 A slice truncated or dropped after that sets it again.
+
+Slice count
+~~~~~~~~~~~
+
+``SLICE_COUNT`` is available from release 1.1. It counts the slices whose last
+word has left the block, that is the rising edges of ``core_clk`` that sample
+``bs_valid`` and ``bs_last`` at 1, modulo 65,536. ``core_rst_n`` clears it,
+together with the other core registers. ``hresetn`` alone keeps it, and the
+first read after a fabric reset returns the count as if no reset had happened.
+Bits 31:16 read 0.
+
+The count crosses to ``hclk``, so a read sees it with a delay. Edges are taken
+at the clock pins of the registers. Let an increment happen at a ``core_clk``
+edge ``C``. Every read whose data phase begins at an ``hclk`` edge more than
+five ``hclk`` cycles plus one ``core_clk`` cycle after ``C`` returns the new
+value or a later one. In general, a read returns a value that the count held
+at some time within five ``hclk`` cycles plus one ``core_clk`` cycle before
+its data phase begins. A read that meets an increment returns the old or the
+new value, never another.
+
+A read that meets a core reset returns the count from before the reset (as
+the bound above allows) or 0, never another value, even where the reset
+clears several bits at once. Counting the edges that sample ``core_rst_n`` at
+0 as in the reset table below, a last word taken at the first or second edge
+is counted and then cleared at the third, and a last word taken at the third
+edge is not counted. Every read whose data phase begins more than the bound
+after the third edge returns 0 until the next slice is sent.
+
+After power-up, ``SLICE_COUNT`` is undefined until the bound has passed after
+the first core reset has taken effect (its third edge). Reads before that may
+return any value.
 
 Resets
 ------
@@ -167,13 +201,14 @@ at once and releases on ``hclk``; the fabric releases ``hresetn`` on ``hclk``.
      - Stops the core. A slice being sent is cut off without ``bs_last``.
        All slices in progress are lost. The lane and pass-2 sets take their
        reset values, ``CORE_DEFAULTS`` is set, the bank bit is 0, the sticky
-       bits clear, and samples are discarded until a ``pix_sof``. A commit
-       still pending is taken by the first frame after the reset.
+       bits clear, ``SLICE_COUNT`` clears (release 1.1), and samples are
+       discarded until a ``pix_sof``. A commit still pending is taken by the
+       first frame after the reset.
    * - ``hresetn``
      - 4 ``hclk`` cycles
      - Clears ``COMMIT_PENDING`` and any clear of a sticky bit in flight. A
        load that the core has armed but not taken is cancelled. The
-       programmed set is kept. The core goes on coding.
+       programmed set and ``SLICE_COUNT`` are kept. The core goes on coding.
 
 Both clocks must run during a reset. Both resets may be asserted together,
 in any order and overlap.
@@ -218,6 +253,10 @@ Clock-domain crossings
    * - sticky clear requests
      - hclk to core
      - two-flop synchronizer, four-phase handshake each
+   * - slice count (release 1.1)
+     - core to hclk
+     - Gray code, a two-flop synchronizer on each bit, and a held copy that
+       takes a value only when two successive samples agree
 
 Meeting requests
 ----------------

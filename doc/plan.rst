@@ -543,3 +543,126 @@ as the interface specification's section on resets gives. ``hresetn`` is an
 ``hclk`` input released by the fabric on ``hclk``; its synchronizer clears at
 once and releases on the second edge. In ``test_mode`` both synchronizers are
 bypassed, so the tester drives the registers' resets directly.
+
+Release 1.1: slice counter
+--------------------------
+
+Release 1.1 adds ``SLICE_COUNT`` (0x028) and sets the ``ID`` revision to 2, as
+the interface specification's register map gives. The chip's floorplan, pins
+and abstract are built around release 1.0, so the change is made as a
+functional ECO on release 1.0's routed database. Release 1.0's RTL,
+constraints, layout scripts and sign-off configuration stay as they are, and
+``make`` still builds release 1.0's routed database. The RTL, bench and
+four-state check changes are the patches in ``eco/``, which ``make
+eco-sources`` applies to a copy in ``build/eco/src``.
+
+Design
+~~~~~~
+
+``enc_slice_count`` (``u_slice_count``, on ``core_clk``) holds a 16-bit
+binary count and its Gray code, both loaded at each edge that samples
+``bs_valid`` and ``bs_last`` at 1 and both reset from the core reset
+synchronizer, so the Gray code changes in one bit at an increment and in
+several only at a reset. Two assertions check the code and the one-bit step
+from the first reset on.
+
+``enc_count_sync`` (``u_ahb_regs.u_count_sync``, on free-running ``hclk``)
+samples each Gray bit through two flops, keeps the previous sample, and takes
+the binary value of a sample only when it equals the previous one. A core
+reset changes several bits at one ``core_clk`` edge, and only one ``hclk`` edge
+can fall among them, so a mixed value appears in one sample at most and is
+never taken. None of these flops has a reset, so ``hresetn`` keeps the count.
+``phase_count`` holds the decode of 0x028 through the data phase and, like the
+other phase flops, resets on ``hresetn``. The read multiplexer ORs
+``{16'd0, count & {16{phase_count}}}`` onto its result, outside the priority
+chain, and a write to 0x028 is refused as a write to ``ID`` is.
+
+A new value reaches the held count at the fifth ``hclk`` edge after the Gray
+bits change: the first edge may resolve either value, the second takes it
+into the first stage, and the agreement needs two more samples. The Gray
+flops are loaded at the core edge and reach the first stage in about 0.2 ns
+in the layout, within one ``core_clk`` cycle, which gives the interface's
+bound of five ``hclk`` cycles plus one ``core_clk`` cycle with edges taken at
+the register clock pins. The constraints bound that path as every crossing
+is bounded.
+
+ECO
+~~~
+
+========================  =========================================================
+Stage (database)          Work
+========================  =========================================================
+``eco_target.v``          The patched RTL is synthesized with release 1.0's
+                          script. Every flop that release 1.0 holds takes its
+                          1.0 scan cell and chain connections, so that only the
+                          change differs from the routed netlist.
+``eco_1_netlist``         The router's netlist update takes the target on.
+                          New loads of input ports move behind the ports'
+                          buffers. New flops become scan flops, take the
+                          ``scan_en`` net of the nearest release scan flop, and
+                          go into one chain of their clock as a segment, in
+                          the link whose ends lie nearest.
+``eco_2_place``           Every release cell is fixed. Each new cell moves to
+                          the mean place of the cells on its nets, fill within
+                          2 um and a row of it is removed, and the new cells are
+                          legalized; a release cell that moved fails the stage.
+                          Each new flop then takes its clock leaf (below).
+``eco_3_route``           Slew, setup (20 ps margin) and hold (the flow's
+                          margin) are repaired on the nets of the change only,
+                          with every release cell and net held. The wires of
+                          every net that reaches a new cell are removed and
+                          routed again. Removed fill whose sites stayed free
+                          returns under its own name and place, and new fill
+                          takes the gaps.
+``10_final``              Release 1.0's final step: timing at each corner and
+                          mode, the GDS and the picture.
+========================  =========================================================
+
+The netlist update, before placement, gave the difference that sets the
+targets below: 97 new flops (32 on ``core_clk``, 65 on ``hclk``) and 338 new
+gates, 697 nets with other pins, and 48 release cells replaced:
+
+* 40 cells of the ``hrdata`` read multiplexer (``_47295_`` to ``_47620_``),
+  which now also takes the count and the ``ID`` revision;
+* one cell of the refusal logic into ``u_ahb_regs.active`` (``_79232_``),
+  which now refuses writes to 0x028;
+* 7 cells of the product cone of ``u_dct_row``, whose RTL did not change,
+  which the netlist update rebuilt from the patched netlist (see the tools'
+  notes). The equivalence check of the ECO's final netlist against the
+  patched RTL covers them.
+
+``signoff/mezz_enc-eco1.frozen.toml``, written by ``make eco-frozen-list``
+from the netlist stage's change list, names these 48 under ``except``. The
+fill and decap cells that new cells displace are not listed, because the
+frozen placement check does not count fill and rejects names that match no
+change.
+
+The ECO's sign-off configuration ``signoff/mezz_enc-eco1.toml`` starts its
+frozen check from release 1.0's routed DEF, keeps ports, pins, pin order,
+outline and placement, and holds these goals:
+
+===================  ======  ===================================================
+Figure               Bound   Derivation
+===================  ======  ===================================================
+``cells_moved``      0       no release cell moves
+``cells_added``      600     435 cells of the netlist update, with a third more
+                             for repair buffers and resized new cells
+``cells_removed``    48      the replaced cells named above
+``nets_rerouted``    1,200   697 nets of the update, the clock leaves and
+                             ``scan_en`` nets that take new flops, the broken
+                             chain links, and repair
+===================  ======  ===================================================
+
+Each new flop's clock comes from a leaf of the tree's last buffer level that
+drives flop clock pins only, keeps to 24 sinks, and reaches the clock port
+through buffers alone. Among those, a flop takes the leaf whose nearest
+register lies nearest its legal place. Leaves whose latest register arrives
+within 10 ps of the clock's latest, timed on the placed wires, are left out
+while others have room, because new load there widens the skew: in a first
+release run, leaves chosen before placement put the new Gray flops on such a
+leaf, and the ``core_clk`` spread at the registers grew from 25.4 to 41.7 ps.
+``hclk`` has six free-running leaves, since most of the bus registers sit
+behind write-enable gates, so the 65 new ``hclk`` flops spread over four of
+them. The 32 new ``core_clk`` flops go into chain 9 (642 flops)
+and the 65 ``hclk`` flops into chain 16 (626 flops), and the chain list gains
+the 16 first stages of the synchronizer.

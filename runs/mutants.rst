@@ -251,3 +251,40 @@ margin of the RTL against the clear bound in the sweep of mutant 26 (seed
 12) was measured in that scratch sweep alone, and the bench has no case that
 truncates a slice inside a clear's handshake. The four-state runs of the
 bench (``make bench-4state``) were not repeated after the change.
+
+Release 1.1
+-----------
+
+The patched RTL of release 1.1 (``eco/rtl.patch``) and its patched bench
+(``eco/bench.patch``) were run with ``signoff run signoff/mezz_enc-eco1.toml
+--only design,bench,coverage,mutants``, once with the default draw and once
+with ``--seed 11``, each with its own output folder, on four cores:
+
+================  ============  ==================  ===========================
+Draw              Coverage      All mutants         Control mutants
+================  ============  ==================  ===========================
+default           100%, 100%    96.7% (29 of 30)    95% (19 of 20)
+seed 11           100%, 100%    90% (27 of 30)      85% (17 of 20)
+================  ============  ==================  ===========================
+
+Both draws put mutants into the new code: two in the default draw (caught
+by ``budget_min`` and ``regs``) and four in seed 11, all caught. Every
+survivor lies in release 1.0's RTL, which the change leaves alone, and is
+the same mutant that the third run and the fourth draw above explain (the
+``hresetn`` synchronizer's bypass term and the column stage's frame-first
+hold value for the default draw). No new test was added for them.
+
+The bench was also run on bad inputs, all 12 runs each. The patched bench on
+release 1.0's RTL, a copy with the ``ID`` revision left at 1, a count that
+the core reset does not clear, the Gray code passed through without its
+conversion, three extra synchronizer stages and a write to 0x028 that gets
+OKAY each failed one or more runs. Two faults passed every run: a held count
+taken from one sample with no agreement (zero-delay simulation never samples
+the Gray bits while they change, so ``make count-sync`` covers that case) and
+synchronizer flops cleared by ``hresetn`` (the slave's four wait states after
+the fabric reset outlast the three cycles in which the count is wrong). These
+bad inputs were scratch copies and are not kept in the repository.
+
+The bench's runs reach at most 9 slices between core resets, so bits 4 to 15
+of the count never read 1 in the bench and the wrap at 65,536 is only seen in
+``make count-sync``.
