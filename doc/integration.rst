@@ -8,6 +8,33 @@ The ports, the register map, the resets and the crossings are specified in
 run of release 1.0 (``runs/release_1_0.rst``, a fresh clone built with ``make
 signoff``) unless another run is named.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the read-only register ``SLICE_COUNT`` at 0x028 and reads 2
+in the ``ID`` revision, as *Mezzanine encoder interface* gives. It was made
+as an ECO on release 1.0's routed database, so these stay exactly as in
+release 1.0: the outline, every pin's shape, layer and position, the pin
+order, and the LEF abstract's pins and obstructions, reserved tracks
+included (``make eco-abstract-compare`` compares the two abstracts). No
+release 1.0 cell moved.
+
+What changes for you:
+
+* ``make handoff`` now writes release 1.1's views to ``build/handoff``.
+  Release 1.0's views are written to ``build/handoff_1_0`` by ``make
+  handoff-1.0``.
+* The netlist, SPEF, GDS, timing models and constraints are release 1.1's.
+* ``scan_chains.json`` changes: chain 9 (``core_clk``) grows to 642 flops and
+  chain 16 (``hclk``) to 626, both within 650. The other chains and every
+  scan port are unchanged.
+* Software can read ``SLICE_COUNT`` to see that each encoder is still coding.
+  It is undefined after power-up until a core reset has taken effect.
+
+The figures in the other sections are release 1.0's; release 1.1's timing,
+power and drop, with the change from release 1.0, are in the release 1.1 run
+record (``runs/release_1_1.rst``).
+
 Hand-off views
 --------------
 

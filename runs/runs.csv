@@ -26,3 +26,4 @@ clock_stacks_clearance,clock_via_stacks.rst,3,18,final,24.6,0.0,13.9,0,,,
 clock_stacks_eco,clock_via_stacks.rst,3,18,final (GDS),24.6,0.0,13.9,0,,,
 signoff_frozen,signoff_frozen.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893
 release_1_0,release_1_0.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893
+release_1_1,release_1_1.rst,3,18,final (GDS) by ECO,20.1,0.0,8.5,0,0,22531,55318

@@ -14,3 +14,18 @@ mezz_enc,setup_slack_ns,0.032732
 mezz_enc,synth_cells,43269
 mezz_enc,timed_endpoints,46453
 mezz_enc,wire_length_um,314302
+mezz_enc-eco1,bench_cycles_per_slice,8192
+mezz_enc-eco1,bench_latency_cycles,236
+mezz_enc-eco1,cell_area_um2,8070.53
+mezz_enc-eco1,core_area_um2,45722.9
+mezz_enc-eco1,die_area_um2,47701.1
+mezz_enc-eco1,excepted_endpoints,7304
+mezz_enc-eco1,exceptions,14
+mezz_enc-eco1,hold_slack_ns,0.008472
+mezz_enc-eco1,max_delays_ns,11
+mezz_enc-eco1,period_ns,1
+mezz_enc-eco1,power_mw,86.2214
+mezz_enc-eco1,setup_slack_ns,0.020095
+mezz_enc-eco1,synth_cells,43425
+mezz_enc-eco1,timed_endpoints,46841
+mezz_enc-eco1,wire_length_um,321200
