@@ -58,6 +58,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Insert the spare cells
+if {[info exists ::env(SPARE_CLUSTERS)] && $::env(SPARE_CLUSTERS) ne ""} {
+  source flow/spare_cells.tcl
+}
+
 # Join supplies of the new flops
 global_connect
 

@@ -43,10 +43,17 @@ proc clock_source {iterm} {
 }
 
 # Sort scan flops by clock
+# Spare flops, named by SPARE_PATTERN, keep their tied scan inputs and stay out of the chains.
 set flops {}
 set domain_of {}
+set spare_pattern [expr {[info exists ::env(SPARE_PATTERN)] ? $::env(SPARE_PATTERN) : ""}]
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
   set clock [clock_source [$inst findITerm CLK]]
   if {$clock eq ""} {
     stage_fail "no clock port found for [$inst getName]"
@@ -130,6 +137,9 @@ dict for {clock insts} $flops {
   }
 }
 puts "found [dict size $first_stages] synchronizer first stages"
+if {$spare_pattern ne ""} {
+  puts "left $spare_flops spare flops matching $spare_pattern out of the chains"
+}
 
 # Assign chains to clocks
 # The highest chains shift on hclk, as the constraints say.

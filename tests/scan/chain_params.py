@@ -2,6 +2,7 @@
 # Scan chain parameters for the shift testbench
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -60,9 +61,24 @@ for chain in chains:
                      f"({masters.get(plain, 'no such instance')})")
         listed[plain] = (chain["index"], position)
 unlisted = sorted(name for name, master in masters.items() if master.startswith("SDFH") and name not in listed)
+
+# Spare flops, named by SPARE_PATTERN, are the only scan flops allowed outside the chains
+pattern = os.environ.get("SPARE_PATTERN", "")
+if pattern:
+    chained = sorted(name for name in listed if fnmatch.fnmatchcase(name, pattern))
+    if chained:
+        sys.exit(f"FAIL: {len(chained)} spare flops matching {pattern} are in chains, the first {chained[0]}")
+    spares = [name for name in unlisted if fnmatch.fnmatchcase(name, pattern)]
+    if not spares:
+        sys.exit(f"FAIL: no scan flop of the netlist matches the spare pattern {pattern}")
+    unlisted = [name for name in unlisted if name not in spares]
+    for name in spares:
+        print(f"outside the chains: spare {name}")
 if unlisted:
     sys.exit(f"FAIL: {len(unlisted)} scan flops of the netlist are in no chain, the first {unlisted[0]}")
-print(f"{len(listed)} listed flops found in the netlist, every scan flop listed once")
+if pattern:
+    print(f"{len(spares)} spare flops matching {pattern} are the only scan flops outside the chains")
+print(f"{len(listed)} listed flops found in the netlist, every {'other ' if pattern else ''}scan flop listed once")
 
 # Write the parameters
 lengths = ", ".join(str(chain["length"]) for chain in chains)
