@@ -9,10 +9,11 @@ include flow/models.mk
 include tb/bench.mk
 include flow/eco.mk
 include tests/count_sync/count_sync.mk
+include flow/grade.mk
 
 SIGNOFF_CONFIG = signoff/mezz_enc.toml
 
-.PHONY: all ci model-test cases signoff-function signoff
+.PHONY: all ci ci-flows model-test cases signoff-function signoff
 
 all: flow-all
 
@@ -24,20 +25,39 @@ cases:
 	python3 model/make_cases.py
 
 # Sign-off of the benches
-# Release 1.0's RTL and bench are frozen, so CI runs its bench alone; the ECO's
-# patched RTL gets coverage and mutants too. The two run side by side.
+# The RTL and benches of release 1.0 and the ECO are frozen, so CI runs their
+# benches alone. The grade's RTL gets coverage and mutants too. The three run
+# side by side.
 signoff-function: $(ECO_DESIGN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function > build/signoff_function.log 2>&1 & release=$$!; \
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco_function || status=1; \
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_function > build/signoff_eco_function.log 2>&1 & eco=$$!; \
+	$(MAKE) grade-function || status=1; \
 	wait $$release || status=1; \
-	cat build/signoff_function.log; \
+	wait $$eco || status=1; \
+	cat build/signoff_function.log build/signoff_eco_function.log; \
+	exit $$status
+
+# The grade's flow through placement with its checks, then release 1.0's
+ci-flows:
+	status=0; \
+	$(MAKE) grade-ci-flow || status=1; \
+	$(MAKE) ci-flow || status=1; \
 	exit $$status
 
 # Continuous integration
-ci: model-test signoff-function count-sync count-sync-bad ci-flow
+# The flows run beside the bench sign-offs, whose log comes first.
+ci: model-test count-sync count-sync-bad
+	status=0; \
+	mkdir -p build; \
+	$(MAKE) ci-flows > build/ci_flows.log 2>&1 & flows=$$!; \
+	$(MAKE) signoff-function || status=1; \
+	echo "waiting for the flows through placement, log in build/ci_flows.log"; \
+	wait $$flows || status=1; \
+	cat build/ci_flows.log; \
+	exit $$status
 
-# Whole sign-off of release 1.0's routed block and of the release 1.1 ECO, with the project's own checks
+# Whole sign-off of release 1.0's routed block, the release 1.1 ECO and the 1.2 GHz grade, with the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: final
@@ -55,7 +75,22 @@ signoff: final
 	$(MAKE) gate-figures gate-figures-bad || status=1; \
 	$(MAKE) model-check model-check-bad HANDOFF=$(RELEASE_HANDOFF) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) release-checksums release-checksums-bad || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
+
+# Routed DEF and final netlists of release 1.0 and the ECO against their recorded sums
+RELEASE_CHECKSUMS = signoff/release_checksums.sha256
+
+.PHONY: release-checksums release-checksums-bad
+release-checksums:
+	python3 flow/check_checksums.py $(RELEASE_CHECKSUMS)
+
+# A copy of release 1.0's routed DEF with one trailing space must fail
+release-checksums-bad:
+	mkdir -p $(CHECKS_BUILD)/bad
+	sed '1s/$$/ /' $(RELEASE_FLOW)/10_final.def > $(CHECKS_BUILD)/bad/changed_final.def
+	python3 flow/expect_failure.py python3 flow/check_checksums.py $(RELEASE_CHECKSUMS) --use $(RELEASE_FLOW)/10_final.def=$(CHECKS_BUILD)/bad/changed_final.def
 
 # Throughput and latency of the sign-off's gate-level workload runs on the final netlist
 GATE_LIMITS = --max-cycles 8192 --max-latency 400
@@ -68,7 +103,7 @@ gate-figures:
 
 # A workload run cut short before its figures
 gate-figures-bad:
-	rm -rf build/checks/bad/gatesim
-	mkdir -p build/checks/bad/gatesim/final
-	grep -v '^FIGURE' $(GATE_SIGNOFF)/gatesim/final/run.test=workload.seed1.log > build/checks/bad/gatesim/final/run.test=workload.seed1.log
-	python3 flow/expect_failure.py python3 flow/gate_figures.py build/checks/bad/gatesim --netlist final $(GATE_LIMITS)
+	rm -rf $(CHECKS_BUILD)/bad/gatesim
+	mkdir -p $(CHECKS_BUILD)/bad/gatesim/final
+	grep -v '^FIGURE' $(GATE_SIGNOFF)/gatesim/final/run.test=workload.seed1.log > $(CHECKS_BUILD)/bad/gatesim/final/run.test=workload.seed1.log
+	python3 flow/expect_failure.py python3 flow/gate_figures.py $(CHECKS_BUILD)/bad/gatesim --netlist final $(GATE_LIMITS)

@@ -51,6 +51,7 @@ export FLOW_SDC
 # Bar DFFHQx4 and DFFLQx4, whose Q output has no scan twin, and the scan flops, which the scan swap puts in.
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4*
 SLVT_LIMIT_PCT = 28
+SYNTH_MAP_DONT_USE ?= $(SYNTH_DONT_USE)
 export SYNTH_DONT_USE
 
 # Floorplan settings
@@ -104,6 +105,7 @@ $(SYNTH_DIR)/synth.v: $(DESIGN_SOURCES) $(FLOW_SDC) $(FUNC_SDC) tools/synth.tcl 
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_SOURCES="$(DESIGN_SOURCES)" SYNTH_LIBS="$(FLOW_LIBS)" SYNTH_LEFS="$(FLOW_LEFS)" SYNTH_SDC=$(FLOW_SDC) \
+	  SYNTH_DONT_USE="$(SYNTH_MAP_DONT_USE)" \
 	  $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $@ | tee $(SYNTH_DIR)/vt_count.txt
 
@@ -146,14 +148,16 @@ $(call STAGE_DB,6_scan_stitch): $(call STAGE_DB,5_global_place) flow/6_scan_stit
 	$(call PNR_STAGE,6_scan_stitch)
 	$(call CHECK_LOG,6_scan_stitch)
 
-place: $(call STAGE_DB,7_detail_place) doc/figures/placed.png
+PLACED_PICTURE ?= doc/figures/placed.png
+
+place: $(call STAGE_DB,7_detail_place) $(PLACED_PICTURE)
 
 $(call STAGE_DB,7_detail_place): $(call STAGE_DB,6_scan_stitch) flow/7_detail_place.tcl flow/padding.tcl flow/vt_cap.tcl flow/path_groups.tcl
 	$(call PNR_STAGE,7_detail_place)
 	$(call CHECK_LOG,7_detail_place)
 	python3 flow/count_vt.py --limit $(SLVT_LIMIT_PCT) $(FLOW_BUILD)/7_detail_place.def | tee $(FLOW_BUILD)/reports/7_vt_count.txt
 
-doc/figures/placed.png: $(call STAGE_DB,7_detail_place) flow/picture.tcl
+$(PLACED_PICTURE): $(call STAGE_DB,7_detail_place) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/placed_full.png openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || (tail $(FLOW_BUILD)/picture.log; exit 1)
 	convert $(FLOW_BUILD)/placed_full.png -colors 8 $@
 	@echo "wrote $@ from $(FLOW_BUILD)/7_detail_place.def"
@@ -280,8 +284,10 @@ check-constraints-bad: $(call STAGE_DB,7_detail_place)
 	BAD_CASE=unmatched FLOW_STAGE=bad $(PNR) flow/bad_constraints.tcl > $(FLOW_BUILD)/bad_unmatched.log 2>&1
 	python3 flow/expect_failure.py python3 flow/check_log.py $(FLOW_BUILD)/bad_unmatched.log
 
+EARLY_CONFIG ?= signoff/mezz_enc.toml
+
 early: $(call STAGE_DB,7_detail_place)
-	signoff run signoff/mezz_enc.toml --early $(FLOW_BUILD)/7_detail_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
+	signoff run $(EARLY_CONFIG) --early $(FLOW_BUILD)/7_detail_place.def --out $(FLOW_BUILD)/early > $(FLOW_BUILD)/early.log 2>&1; \
 	  status=$$?; tail -12 $(FLOW_BUILD)/early.log; exit $$status
 
 ci-flow: $(call STAGE_DB,7_detail_place)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Placed layout against the floorplan and scan targets."""
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -35,6 +36,9 @@ def main():
     parser.add_argument("--pin-order", default="flow/pin_order.cfg")
     parser.add_argument("--flow-dir", default="flow")
     parser.add_argument("--lef", nargs="+", default=os.environ.get("FLOW_LEFS", "").split())
+    parser.add_argument("--chain-limit", type=int, default=int(os.environ.get("SCAN_MAX_LENGTH") or 650))
+    parser.add_argument("--spares", default=os.environ.get("SPARE_PATTERN", ""),
+                        help="instance pattern of spare cells, whose flops stay off the chains")
     args = parser.parse_args()
 
     try:
@@ -198,8 +202,12 @@ def main():
     ports = sorted(name for name in design["pins"] if name.startswith("scan_in["))
     lengths = [chain["length"] for chain in chains["chains"]]
     check(len(chains["chains"]) == len(ports), f"{len(chains['chains'])} chains for {len(ports)} scan inputs")
-    check(max(lengths) <= 650, f"chain lengths {min(lengths)} to {max(lengths)}, limit 650")
+    check(max(lengths) <= args.chain_limit, f"chain lengths {min(lengths)} to {max(lengths)}, limit {args.chain_limit}")
     scan_flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    if args.spares:
+        spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, args.spares)}
+        scan_flops -= spare_flops
+        print(f"{len(spare_flops)} spare scan flops ({args.spares}) left out of the chain check")
     on_chain = [flop for chain in chains["chains"] for flop in chain["flops"]]
     check(set(on_chain) == scan_flops and len(on_chain) == len(set(on_chain)),
           f"{len(scan_flops)} scan flops, each on exactly one chain")
