@@ -2,6 +2,10 @@
 
 source constraints/mezz_enc_1g2_func.sdc
 
+# Core clock margin
+# Add 20 ps to the setup uncertainty of core_clk for synthesis, placement and repair, because synthesis spends every picosecond of slack on area and placement then moves each path by about 12 ps either way. Sign-off reads the functional constraints, without this margin.
+set_clock_uncertainty -setup 50 [get_clocks core_clk]
+
 # Test pins
 # Free scan_en and test_mode again, so that hold repair sees the shift paths through the clock gates, which the timer stops while their test enable is held.
 unset_case_analysis [get_ports {scan_en test_mode}]
