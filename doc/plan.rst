@@ -666,3 +666,214 @@ behind write-enable gates, so the 65 new ``hclk`` flops spread over four of
 them. The 32 new ``core_clk`` flops go into chain 9 (642 flops)
 and the 65 ``hclk`` flops into chain 16 (626 flops), and the chain list gains
 the 16 first stages of the synchronizer.
+
+Release 2.0: 1.2 GHz grade
+--------------------------
+
+``mezz_enc_1g2`` is release 1.1's encoder at 1.2 GHz: the same function,
+register map, ports and cycle relations at the ports, with ``core_clk`` at
+0.833 ns at SS 0.63 V 100 C, 5% OCV, 30 ps of setup and 8 ps of hold
+uncertainty. It is a drop-in for release 1.1, so it keeps the outline
+(306.72 x 155.52 um), the macro places and orientations, the pins and their
+order, the power grid and the reserved tracks, and its LEF abstract equals
+release 1.1's in pins, outline and obstructions. Only the latency grows, and
+it must stay within 400 cycles. The grade's sources are in ``rtl_1g2/``,
+which started as a copy of release 1.1's patched RTL, so that the history
+shows each change against release 1.1. ``rtl/`` and ``eco/`` do not change,
+and releases 1.0 and 1.1 still build and sign off from the same checkout.
+
+Cycle budget
+~~~~~~~~~~~~
+
+Of the 833 ps, the setup uncertainty takes 30 ps, the register setup time
+about 20 ps and the skew bound of the tree up to 30 ps. The 5% late derate on
+cells and wires takes a further 5% of what remains, which leaves about 715 ps
+of logic and wire a cycle, against about 900 ps at 1.0 GHz. An LVT gate with
+its share of wire takes 35 to 45 ps at SS, so a stage holds 16 to 19 cells.
+
+The run record *Release 1.1 timed at 1.2 GHz* gives the starting point:
+release 1.1's routed database fails at 0.833 ns on 753 endpoints, with a
+worst slack of -151.7 ps. Every failing path is a multiply or a compare chain
+of 15 to 32 cells that release 1.0 fitted into one 1.0 ns cycle, in the
+transforms, the quantizers of the lanes and of pass 2, the lanes' squared
+error and its scaling, and the search. Each needs one more register where its
+logic splits, not repair.
+
+Added stages
+~~~~~~~~~~~~
+
+Each multiply is cut between its partial products and their sum, and each
+wide compare between its parts. The table gives the stages that each unit
+gains and the cycles of latency that they spend.
+
+=================  =====================================================  ======
+Unit               Stages added                                           Cycles
+=================  =====================================================  ======
+``enc_quant``      The reciprocal product is formed as two registered     (2)
+                   halves of the scale's reciprocal and added in the
+                   next stage with the cap at 4,096. The magnitude is
+                   scaled as two registered halves of the multiplier and
+                   added in the next stage. The quantizer takes 6 cycles
+                   instead of 4.
+``enc_dct_row``    An operand stage selects the even or odd butterfly     1
+                   term, applies the constant's sign and looks up its
+                   11-bit magnitude. The multiply becomes two partial
+                   products, by the low six and the high five magnitude
+                   bits, which the pair stage adds.
+``enc_dct_col``    A register on the 16-to-1 read of the transpose         2
+                   buffers, and a partial-product stage. Negative products
+                   enter the pair adder inverted with a carry of one.
+``enc_pix_in``     The sample and slice counters increment from their     0
+                   own flops, ahead of the frame-start multiplexer.
+``enc_cost_lane``  The quantizer's two cycles, a stage that copies         5
+                   ``E``, ``L`` and ``s * s`` at the macroblock's end, a
+                   stage that forms ``3E``, and the scaling of ``E`` by
+                   ``s * s`` in four digit steps of two multiples each,
+                   with the product and the running sum in stages of
+                   their own.
+``enc_pass2``      The quantizers' two cycles on the fragments, with the   0
+                   flags and the DC code delayed to match. The DC
+                   predictor is selected a stage early, and a one-hot
+                   ring of the position selects the weights.
+``enc_lambda_search``  The cost ``J`` of each entry is carried in            14
+                   carry-save form: four levels of 3:2 compressors reduce
+                   ``(256 + mt) * L``, shifted by ``e``, a new stage adds
+                   ``D << 8`` and the lower 21 bits, and each compare of
+                   two candidates is split into a lower and an upper part
+                   with a new winner stage. A step takes 13 cycles
+                   instead of 12, and the decision loads the next code
+                   directly, which saves release 1.1's copy cycle.
+=================  =====================================================  ======
+
+The quantizer's two cycles count once, inside the lane. Pass 2's fragments
+leave two cycles later, but the first header word still leaves two edges
+after ``search_done``, so pass 2 adds no latency.
+
+Latency
+~~~~~~~
+
+================================================  ===========  =====
+Step after a slice's last sample (measured)       Release 1.1  Grade
+================================================  ===========  =====
+last coefficient out of the transform             73           76
+last cost entry of the slice                      85           93
+end of the search                                 232          254
+first header word on ``bs_data``                  236          258
+================================================  ===========  =====
+
+The grade spends 22 of the 164 cycles that release 1.1 leaves, and the twelve
+search steps account for twelve of them. Throughput stays one sample a cycle,
+because every added stage takes a new input each cycle and nothing stalls.
+
+What the stages touch
+~~~~~~~~~~~~~~~~~~~~~
+
+*Register sets.* The lane set still loads in the cycle in which a frame's
+first coefficient enters the lanes, and the pass-2 set in the cycle in which
+a slice's last coefficient does, both now three cycles later after the
+samples. The load is still armed by the accepted ``pix_sof``, which does not
+move, so a commit applies to the same frame as in release 1.1, and
+``LOAD_BUSY`` stays high three cycles longer. A lane reads the lane set in one
+stage only, its read stage, and carries the weight, the scale and ``s * s``
+with the coefficient. A macroblock of the old frame that is still in the
+added stages therefore finishes with its own scale and weights.
+
+*Bank interlocks.* The coefficient banks are written three cycles later, one
+word every 16 cycles as before. Pass 2 of a slice starts after its search, so
+both ends of the bank-reuse margin move, and a bank is still written again
+only by the second completed slice after its own, more than 3,600 cycles
+after its pass 2 ends. A cost write of the next slice comes at least 512
+cycles after the last one, and the search now ends 161 cycles after its start,
+so a cost write never meets a search read.
+
+*Pass 2's bound.* The slice's words leave within ``4,096 + B + 64`` cycles of
+its first word, at most 6,208 cycles, because the added cycles of the
+fragments (two) and of the packer (none) fit the 64 cycles of the bound.
+
+*Search loop.* Each step needs the previous step's total. A step issues its
+eight reads in cycles 0 to 7, its pairs reach the pair stage in cycles 7 to
+14, and in cycle 14 the step is decided and the next code loaded into
+``trial`` and every ``lambda`` copy. The next step issues its first read in
+cycle 13 and reads ``lambda`` first in cycle 15, when its first pair enters
+the partial stage, so no step reads a stale code, total or choice. The
+running remainder is reloaded from the capacity in every cycle without a
+pair, and the kept results are copied one cycle after the decision, before a
+choice of the next step arrives.
+
+*Resets.* Every valid, last and control flop of an added stage resets
+synchronously from the core reset synchronizer, with its neighbours. Wide
+data flops have no reset, because a reset valid flop qualifies each of them.
+Every clock gate's enable holds the valid flops of its module's added stages,
+so a gate stays open while a stage holds data, and it opens during reset. A
+core reset empties every pipeline at the synchronizer's second edge, and no
+coefficient, cost word or ``search_done`` of a lost slice follows.
+
+*Interface.* ``enc_pix_in`` keeps every register and its cycle behaviour, so
+``frame_sync`` stays two edges after an accepted ``pix_sof``, the first
+sample accepted after a core reset stays the one at ``E0+2``, and the outputs
+during and after reset do not change. The packer still sends the first word
+two edges after ``search_done``. The commit's lead over its ``pix_sof`` is
+decided by ``sof_accepted``, which does not move. The register block on
+``hclk`` does not change.
+
+Macro access
+~~~~~~~~~~~~
+
+The macros' timing views are typical only, so they carry a 10% derate, and
+the figures here are estimates. A read takes 218 ps in the view, 240 ps with
+the derate, which leaves about 540 ps for the two 2:1 multiplexers and the
+wire from ``rd_out`` to the read register of each bank and to the search's
+capture registers. A write must meet the 55 ps setup (50 ps with the derate)
+at a macro clock that leads the registers by up to about 90 ps, which leaves
+about 660 ps for the clock-to-output and the wire. Every address, enable and
+write word stays registered at the macro pins, as in release 1.1.
+
+Scan chains
+~~~~~~~~~~~
+
+The scan pins stay, so the chains stay 16 on ``core_clk`` and 2 on ``hclk``.
+Release 1.1 has 9,781 ``core_clk`` scan flops, and chains of 650 would leave
+room for 619 more, fewer than the quantizers alone add. The grade's chains
+may therefore hold up to 750 flops, 12,000 on ``core_clk``, which makes the
+shift up to 15% longer. The first synthesis of all added stages gave 12,235
+``core_clk`` flops, 235 too many, so two lane stages whose paths had failed
+by only 5 ps (a weight pre-select and a sum of partial squares) were taken
+out again, which also saved two cycles of latency.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade carries spare cells for later metal-only changes, placed and fixed
+before global placement in 42 clusters, one at the centre of each
+30.24 um cell of a 10 by 5 grid over the core that is at least a quarter rows
+(grid cells under the macros get none). A cluster holds two inverters, two
+NAND2, two NOR2, one AOI21, one OAI21, one AOI22, one AO22 (with an inverter,
+a 2:1 multiplexer, since the library has none) and two scan flops, all LVT,
+with one tie cell of each level. That is 504 spares (84 flops) and 84 tie
+cells, about 1% of the cells. Inputs are tied and outputs open. A spare
+flop's D, SI and SE are tied low and its QN is open, and its clock pin joins
+``core_clk`` before the tree, so that the tree builder hangs it on a
+free-running leaf. The scan stitch leaves every spare out of the chains.
+Names follow ``spare_*`` with the cluster and the kind. The run record *Spare
+cells on release 1.1* gives the trial that chose insertion in the layout over
+instances in the RTL: the sign-off's early, structure, equivalence, crossing
+and RTL checks pass with the spares in release 1.1's database and need no
+entry for them.
+
+Layout
+~~~~~~
+
+The grade is laid out by the flow's own stages with release 1.0's floorplan,
+pins, power grid and rule scripts, behind its own variables in
+``flow/grade.mk`` (folder ``build/flow_1g2``). Synthesis maps to LVT cells,
+apart from the RVT cells that the reset synchronizers and clock gates
+instantiate. Repair may then take SLVT cells where a path needs them, within
+the flow's cap of 27% and the specification's 28%. The flow's constraints add
+20 ps to the setup uncertainty of ``core_clk`` for synthesis, placement and
+repair, because synthesis spends all slack on area and placement moves each
+path by about 12 ps either way. Sign-off reads the functional constraints,
+without that margin.
+
+The power at 1.2 GHz is about 1.2 times release 1.1's 86 mW, and the macro
+estimates scale with the clock to 14.4 and 4.8 mW. With the same grid, the
+static drop grows from 2.22% to about 2.7%, within the 3% limit.
