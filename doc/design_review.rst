@@ -275,3 +275,159 @@ Points raised without a failing case: the ``hrdata`` output hold falls but
 still meets, chains stay within 650 flops, an increment one core cycle before
 a reset gives one mixed sample at most, and writes to 0x028 are refused.
 Each is measured in the release 1.1 run record.
+
+Release 2.0: 1.2 GHz grade
+--------------------------
+
+The request for the grade was read once before it was filed, and its faults
+G1 to G5 were fixed in the request, the plan and the locked limits. The plan
+of the grade was then reviewed from the requirements, the plan, the baseline
+run *Release 1.1 timed at 1.2 GHz* and the spare trial *Spare cells on
+release 1.1* alone, by a reader with no part in it, who worked the cases by
+hand and ran nothing. That reading gave H1 to H11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Port timing was allowed to move with added stages, and a bench
+       failure could have been listed as pending. One stage in the input
+       path moves ``frame_sync`` to the third edge after ``pix_sof``.
+     - high
+     - Every cycle relation at the ports stays as in release 1.1, and only
+       the latency grows. ``enc_pix_in`` keeps every register.
+     - every run of the locked bench on the grade's RTL and netlists, and
+       the transform's unit test, which compares ``enc_pix_in``'s outputs
+       with release 1.1's in every cycle
+   * - G2
+     - A spare flop with a tied clock leaves an unconstrained endpoint, and
+       one in a chain toggles and changes the chain file when used.
+     - high
+     - A spare flop hangs on a free-running leaf of ``core_clk``, with D, SI
+       and SE tied and QN open, and stays out of the chains. A trial on
+       release 1.1's database chose insertion in the layout.
+     - the spare trial, ``make grade-spares grade-spares-bad``, the scan
+       check with the spare pattern
+   * - G3
+     - Chains of 650 leave room for about 620 new flops, fewer than one cut
+       through the quantizers needs.
+     - high
+     - Chains of up to 750 flops. The first synthesis gave 12,235
+       ``core_clk`` flops, and two lane stages came out again (11,905).
+     - the scan stitch and the floorplan check with a limit of 750
+   * - G4
+     - Changes of the grade in shared scripts could move release 1.0 and the
+       ECO without any check noticing.
+     - high
+     - The grade's differences sit behind its own variables, and ``make
+       signoff`` compares the releases' routed DEF and netlists with
+       recorded sums.
+     - ``make release-checksums release-checksums-bad``
+   * - G5
+     - A third heavy bench run would overrun CI's 20 minutes, while the
+       grade's flow, the likeliest source of an unconstrained endpoint or an
+       open supply, went untested.
+     - medium
+     - The frozen releases keep ``lock,design,bench`` in CI. The grade gets
+       coverage, mutants, its flow through placement and the equivalence
+       proof of that netlist.
+     - ``make ci`` and its time in the README
+   * - H1
+     - The lanes' squared error (``residual`` to ``error_square``, 23 cells,
+       -136.9 ps in the baseline) lost its stage when the sum of partial
+       squares came out, on a figure that the plan did not trace to a run.
+     - high
+     - The plan now gives the run: at the grade's own placement the path
+       meets by +2.5 ps with ideal clocks and LVT cells. The chains leave no
+       room for the stage (95 flops to spare), so repair at the tree and
+       routing must hold it.
+     - the grade's routed timing at SS and the sign-off's slack
+   * - H2
+     - The kept lambda code appeared to be copied a cycle after ``trial``
+       took the next code, which would report ``r - 2^(j-1)`` for every
+       even result code.
+     - medium
+     - The plan now names ``evaluated``, which takes the code at the
+       decision edge. The RTL had it already.
+     - ``test=workload`` and the other vector runs, which compare header
+       words bit for bit, and the search's unit test against release 1.1
+   * - H3
+     - 41 failing endpoints of the baseline and four units (slice count,
+       pixel input, packer, ``bs_data``) had no planned remedy.
+     - medium
+     - The plan gives every group of the baseline with its remedy. The slice
+       count gets no register, since one would break the interface's bound.
+     - the endpoint summary of the grade's placement and the sign-off's port
+       budgets
+   * - H4
+     - Each spare tie net carries 15 pins, which repair flagged, and the
+       sign-off's electrical check was not part of the trial.
+     - medium
+     - None before the grade's sign-off. The electrical check on the
+       grade's routed database decides, and a failure there splits the tie
+       nets.
+     - ``electrical`` in the grade's whole sign-off
+   * - H5
+     - The in-flow evidence for the spares was taken on the grade's first
+       copy, before any added stage.
+     - medium
+     - The grade's flow is run with the spares on the complete RTL through
+       routing.
+     - the grade's release run: stitch report, scan check, rule 5(b), spare
+       check on the routed DEF, equivalence
+   * - H6
+     - No spare flop is on ``hclk``, while release 1.1's change needed 65
+       ``hclk`` flops.
+     - low
+     - Not fixed in this release. The spares serve small ``core_clk``
+       changes, and the integration notes say so.
+     - none
+   * - H7
+     - The macro write budget derated the setup time the wrong way, and the
+       read ignored the block's own SS to TT ratio.
+     - low
+     - The plan takes 60.5 ps of setup and about 290 ps of read.
+     - the sign-off's slack at the macro pins, as estimates
+   * - H8
+     - The cycle budget left out the clock paths' derate, and its cells per
+       stage disagreed with the baseline's 47 ps a cell.
+     - low
+     - About 690 ps and about 14 cells a stage.
+     - the grade's placement at 0.833 ns
+   * - H9
+     - The plan emptied the pipelines at the synchronizer's second edge,
+       the interface at the third.
+     - low
+     - The plan uses the interface's edge count.
+     - ``test=reset_core`` and ``test=reset_sweep``
+   * - H10
+     - Latency, bank margin and shift time figures did not add up.
+     - low
+     - The latency table is given by parts that add to the measured
+       236 and 258, the bank margin is given to pass 2's last read and to the
+       last word, and the shift against the 642-flop chain.
+     - ``latency_cycles`` of the workload run
+   * - H11
+     - The interface specification had no entry for the grade: period, ``ID``
+       and the ``SLICE_COUNT`` bound in time.
+     - low
+     - The interface specification now gives the grade's period, its
+       ``ID`` (revision 2, as release 1.1, since the register map is
+       the same) and the bound of 13.3 ns.
+     - ``test=regs`` and ``make count-sync`` at 0.833 ns
+
+Points raised without a failing case: the search's decision cycle, which
+loads 84 flops with the next code (the grade's placement shows it as the
+search's worst path), the bank bit and macroblock index through the added
+stages (the bench's bit-exact checks cover them), hold at FF with about 2,100
+more flops, IR drop at the scaled power (about 2.77% by the reviewer's
+estimate), the SLVT cap, CI's time on 15 cores, the crossing bound of the
+slice count, ``NUM_CAND`` (3 for the grade), a commit or slice that arrives
+while the added stages hold the last one, and the first cycle after each
+reset. Each is measured in the grade's run record where a run can show it.

@@ -17,7 +17,8 @@ and every output drives 10 fF.
 =================  =====  =====  ========  ======  ==================================
 Port               Dir    Width  Clock     Edge    Budget outside the block
 =================  =====  =====  ========  ======  ==================================
-``core_clk``       in     1                north   1.0 ns period
+``core_clk``       in     1                north   1.0 ns period (0.833 ns in
+                                                   release 2.0)
 ``core_rst_n``     in     1      core_clk  north   0.40 ns input, active low
 ``hclk``           in     1                north   2.5 ns period
 ``hresetn``        in     1      hclk      north   1.2 ns input, active low
@@ -138,6 +139,9 @@ The reset values of STATUS bits 1 and 2 are those shown while ``hresetn`` is
 0; after the fabric reset they follow the core within four ``hclk`` cycles.
 
 The revision in ``ID`` bits 7:0 is 1 in release 1.0 and 2 in release 1.1.
+Release 2.0, the 1.2 GHz grade, has release 1.1's register map and reads 2
+too. A chip holds one grade or the other, so software needs no way to tell
+them apart.
 
 Writing 1 to ``TRUNCATED`` or ``DROPPED`` clears it. The clear crosses to the
 core, so the bit reads 0 within eight ``hclk`` and four ``core_clk`` cycles.
@@ -160,7 +164,8 @@ five ``hclk`` cycles plus one ``core_clk`` cycle after ``C`` returns the new
 value or a later one. In general, a read returns a value that the count held
 at some time within five ``hclk`` cycles plus one ``core_clk`` cycle before
 its data phase begins. A read that meets an increment returns the old or the
-new value, never another.
+new value, never another. The bound is 13.5 ns at 1.0 GHz and 13.3 ns in
+release 2.0.
 
 A read that meets a core reset returns the count from before the reset (as
 the bound above allows) or 0, never another value, even where the reset

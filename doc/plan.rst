@@ -687,17 +687,43 @@ Cycle budget
 
 Of the 833 ps, the setup uncertainty takes 30 ps, the register setup time
 about 20 ps and the skew bound of the tree up to 30 ps. The 5% late derate on
-cells and wires takes a further 5% of what remains, which leaves about 715 ps
-of logic and wire a cycle, against about 900 ps at 1.0 GHz. An LVT gate with
-its share of wire takes 35 to 45 ps at SS, so a stage holds 16 to 19 cells.
+cells and wires takes 5% of what remains, and the derates on the launch and
+capture clocks past their common point take up to about 25 ps of the 260 ps
+insertion delay at SS. That leaves about 690 ps of logic and wire a cycle,
+against about 850 ps at 1.0 GHz. The release's failing paths ran at about
+47 ps a cell with their wire at SS, so a stage holds about 14 cells.
 
 The run record *Release 1.1 timed at 1.2 GHz* gives the starting point:
 release 1.1's routed database fails at 0.833 ns on 753 endpoints, with a
-worst slack of -151.7 ps. Every failing path is a multiply or a compare chain
-of 15 to 32 cells that release 1.0 fitted into one 1.0 ns cycle, in the
-transforms, the quantizers of the lanes and of pass 2, the lanes' squared
-error and its scaling, and the search. Each needs one more register where its
-logic splits, not repair.
+worst slack of -151.7 ps. The table gives each group of failing endpoints of
+that run and what the grade does about it.
+
+=================================================  =========  ======  =====================================
+Group (start to end)                               Endpoints  Worst   Remedy
+=================================================  =========  ======  =====================================
+quantizer reciprocal product and scaling,          about 190  -148.1  two registered halves of each multiply
+lanes and pass 2                                                      (below)
+lane squared error (``residual`` to                16         -136.9  synthesis at 0.833 ns; the grade's
+``error_square``)                                                     first placement must show it met
+lane distortion scaling (``end_square`` to         26         -127.5  four digit steps of two multiples
+``scaled``)
+row and column transform products and sums         about 180  -151.7  operand stage, partial products,
+                                                                      transpose read register
+search products, costs and choices                 about 270  -138.9  carry-save costs, split compares
+pixel input counters (``u_pix_in``)                5          -73.6   increments from the counter flops
+slice count (``count`` to ``count_gray``)          8          -130.5  synthesis at 0.833 ns with repair;
+                                                                      a register would break the
+                                                                      interface's bound, so none is added
+packer (``u_packer``) and ``bs_data``              2          -4.4    synthesis and repair at 0.833 ns; the
+                                                                      bitstream flops stay at the east pins
+=================================================  =========  ======  =====================================
+
+The 40 endpoints at depths of 10 to 14 cells are the search's choice and
+remainder registers and the lanes' weight reads, which the release placed
+far from their sources. They are left to synthesis at 0.833 ns and repair.
+The ``bs_data`` output has 833 - 450 - 30 = 353 ps from the clock at the
+bitstream flops to the pin, which one flop and its wire to the east edge
+meet.
 
 Added stages
 ~~~~~~~~~~~~
@@ -706,44 +732,45 @@ Each multiply is cut between its partial products and their sum, and each
 wide compare between its parts. The table gives the stages that each unit
 gains and the cycles of latency that they spend.
 
-=================  =====================================================  ======
-Unit               Stages added                                           Cycles
-=================  =====================================================  ======
-``enc_quant``      The reciprocal product is formed as two registered     (2)
-                   halves of the scale's reciprocal and added in the
-                   next stage with the cap at 4,096. The magnitude is
-                   scaled as two registered halves of the multiplier and
-                   added in the next stage. The quantizer takes 6 cycles
-                   instead of 4.
-``enc_dct_row``    An operand stage selects the even or odd butterfly     1
-                   term, applies the constant's sign and looks up its
-                   11-bit magnitude. The multiply becomes two partial
-                   products, by the low six and the high five magnitude
-                   bits, which the pair stage adds.
-``enc_dct_col``    A register on the 16-to-1 read of the transpose         2
-                   buffers, and a partial-product stage. Negative products
-                   enter the pair adder inverted with a carry of one.
-``enc_pix_in``     The sample and slice counters increment from their     0
-                   own flops, ahead of the frame-start multiplexer.
-``enc_cost_lane``  The quantizer's two cycles, a stage that copies         5
-                   ``E``, ``L`` and ``s * s`` at the macroblock's end, a
-                   stage that forms ``3E``, and the scaling of ``E`` by
-                   ``s * s`` in four digit steps of two multiples each,
-                   with the product and the running sum in stages of
-                   their own.
-``enc_pass2``      The quantizers' two cycles on the fragments, with the   0
-                   flags and the DC code delayed to match. The DC
-                   predictor is selected a stage early, and a one-hot
-                   ring of the position selects the weights.
-``enc_lambda_search``  The cost ``J`` of each entry is carried in            14
-                   carry-save form: four levels of 3:2 compressors reduce
-                   ``(256 + mt) * L``, shifted by ``e``, a new stage adds
-                   ``D << 8`` and the lower 21 bits, and each compare of
-                   two candidates is split into a lower and an upper part
-                   with a new winner stage. A step takes 13 cycles
-                   instead of 12, and the decision loads the next code
-                   directly, which saves release 1.1's copy cycle.
-=================  =====================================================  ======
+======================  =====================================================  ======
+Unit                    Stages added                                           Cycles
+======================  =====================================================  ======
+``enc_quant``           The reciprocal product is formed as two registered     (2)
+                        halves of the scale's reciprocal and added in the
+                        next stage with the cap at 4,096. The magnitude is
+                        scaled as two registered halves of the multiplier and
+                        added in the next stage. The quantizer takes 6 cycles
+                        instead of 4.
+``enc_dct_row``         An operand stage selects the even or odd butterfly     1
+                        term, applies the constant's sign and looks up its
+                        11-bit magnitude. The multiply becomes two partial
+                        products, by the low six and the high five magnitude
+                        bits, which the pair stage adds.
+``enc_dct_col``         A register on the 16-to-1 read of the transpose        2
+                        buffers, and a partial-product stage. Negative
+                        products enter the pair adder inverted with a carry
+                        of one.
+``enc_pix_in``          The sample and slice counters increment from their     0
+                        own flops, ahead of the frame-start multiplexer.
+``enc_cost_lane``       The quantizer's two cycles, a stage that copies        5
+                        ``E``, ``L`` and ``s * s`` at the macroblock's end, a
+                        stage that forms ``3E``, and the scaling of ``E`` by
+                        ``s * s`` in four digit steps of two multiples each,
+                        with the product and the running sum in stages of
+                        their own.
+``enc_pass2``           The quantizers' two cycles on the fragments, with the  0
+                        flags and the DC code delayed to match. The DC
+                        predictor is selected a stage early, and a one-hot
+                        ring of the position selects the weights.
+``enc_lambda_search``   The cost ``J`` of each entry is carried in carry-save  14
+                        form: four levels of 3:2 compressors reduce ``(256 +
+                        mt) * L``, shifted by ``e``, a new stage adds ``D <<
+                        8`` and the lower 21 bits, and each compare of two
+                        candidates is split into a lower and an upper part
+                        with a new winner stage. A step takes 13 cycles
+                        instead of 12, and the decision loads the next code
+                        directly, which saves release 1.1's copy cycle.
+======================  =====================================================  ======
 
 The quantizer's two cycles count once, inside the lane. Pass 2's fragments
 leave two cycles later, but the first header word still leaves two edges
@@ -752,14 +779,16 @@ after ``search_done``, so pass 2 adds no latency.
 Latency
 ~~~~~~~
 
-================================================  ===========  =====
-Step after a slice's last sample (measured)       Release 1.1  Grade
-================================================  ===========  =====
-last coefficient out of the transform             73           76
-last cost entry of the slice                      85           93
-end of the search                                 232          254
-first header word on ``bs_data``                  236          258
-================================================  ===========  =====
+=========================================================  ===========  =====  =====
+Part of the latency (cycles)                               Release 1.1  Grade  Added
+=========================================================  ===========  =====  =====
+last sample to the slice's last coefficient out of the     73           76     3
+transform
+last coefficient to the last cost entry (lanes)            12           17     5
+search, from its start to ``search_done``                  147          161    14
+input register, search start and the packer's two edges    4            4      0
+latency measured by ``test=workload``                      236          258    22
+=========================================================  ===========  =====  =====
 
 The grade spends 22 of the 164 cycles that release 1.1 leaves, and the twelve
 search steps account for twelve of them. Throughput stays one sample a cycle,
@@ -780,9 +809,10 @@ added stages therefore finishes with its own scale and weights.
 
 *Bank interlocks.* The coefficient banks are written three cycles later, one
 word every 16 cycles as before. Pass 2 of a slice starts after its search, so
-both ends of the bank-reuse margin move, and a bank is still written again
-only by the second completed slice after its own, more than 3,600 cycles
-after its pass 2 ends. A cost write of the next slice comes at least 512
+both ends of the bank-reuse margin move. A bank is still written again only
+by the second completed slice after its own, about 3,900 cycles after pass 2's
+last read of it and about 1,800 cycles after that slice's last word at the
+largest budget. A cost write of the next slice comes at least 512
 cycles after the last one, and the search now ends 161 cycles after its start,
 so a cost write never meets a search read.
 
@@ -793,20 +823,24 @@ fragments (two) and of the packer (none) fit the 64 cycles of the bound.
 *Search loop.* Each step needs the previous step's total. A step issues its
 eight reads in cycles 0 to 7, its pairs reach the pair stage in cycles 7 to
 14, and in cycle 14 the step is decided and the next code loaded into
-``trial`` and every ``lambda`` copy. The next step issues its first read in
+``trial`` and every ``lambda`` copy, while ``evaluated`` takes the code that
+the step evaluated. The next step issues its first read in
 cycle 13 and reads ``lambda`` first in cycle 15, when its first pair enters
 the partial stage, so no step reads a stale code, total or choice. The
 running remainder is reloaded from the capacity in every cycle without a
-pair, and the kept results are copied one cycle after the decision, before a
+pair. When the step fits, the cycle after the decision copies ``evaluated``,
+the step's choices and its remainder into the result registers, before a
 choice of the next step arrives.
 
 *Resets.* Every valid, last and control flop of an added stage resets
 synchronously from the core reset synchronizer, with its neighbours. Wide
 data flops have no reset, because a reset valid flop qualifies each of them.
 Every clock gate's enable holds the valid flops of its module's added stages,
-so a gate stays open while a stage holds data, and it opens during reset. A
-core reset empties every pipeline at the synchronizer's second edge, and no
-coefficient, cost word or ``search_done`` of a lost slice follows.
+so a gate stays open while a stage holds data, and it opens during reset. The
+core's registers, the added stages among them, take their reset values from
+the third edge that samples ``core_rst_n`` at 0, as the interface
+specification gives, and no coefficient, cost word or ``search_done`` of a
+lost slice follows.
 
 *Interface.* ``enc_pix_in`` keeps every register and its cycle behaviour, so
 ``frame_sync`` stays two edges after an accepted ``pix_sof``, the first
@@ -819,14 +853,17 @@ decided by ``sof_accepted``, which does not move. The register block on
 Macro access
 ~~~~~~~~~~~~
 
-The macros' timing views are typical only, so they carry a 10% derate, and
-the figures here are estimates. A read takes 218 ps in the view, 240 ps with
-the derate, which leaves about 540 ps for the two 2:1 multiplexers and the
-wire from ``rd_out`` to the read register of each bank and to the search's
-capture registers. A write must meet the 55 ps setup (50 ps with the derate)
-at a macro clock that leads the registers by up to about 90 ps, which leaves
-about 660 ps for the clock-to-output and the wire. Every address, enable and
-write word stays registered at the macro pins, as in release 1.1.
+The macros' timing views are typical only, so the figures here are
+estimates, and the sign-off adds a 10% derate to the macros' arcs. A read
+takes 218 ps in the view, 240 ps with the derate, and would take about 290 ps
+if the macro slowed from TT to SS as the block's clock tree does (263 against
+198 ps). That leaves about 490 ps, after the 5% OCV, for the two 2:1
+multiplexers and the wire from ``rd_out`` to the read register of each bank
+and to the search's capture registers. A write must meet a setup of 55 ps,
+60.5 ps with the derate, at a macro clock that leads the registers by up to
+about 90 ps, which leaves about 650 ps for the clock-to-output and the wire.
+Every address, enable and write word stays registered at the macro pins, as
+in release 1.1.
 
 Scan chains
 ~~~~~~~~~~~
@@ -835,10 +872,27 @@ The scan pins stay, so the chains stay 16 on ``core_clk`` and 2 on ``hclk``.
 Release 1.1 has 9,781 ``core_clk`` scan flops, and chains of 650 would leave
 room for 619 more, fewer than the quantizers alone add. The grade's chains
 may therefore hold up to 750 flops, 12,000 on ``core_clk``, which makes the
-shift up to 15% longer. The first synthesis of all added stages gave 12,235
-``core_clk`` flops, 235 too many, so two lane stages whose paths had failed
-by only 5 ps (a weight pre-select and a sum of partial squares) were taken
-out again, which also saved two cycles of latency.
+shift up to 17% longer than release 1.1's longest chain of 642 flops.
+
+The first synthesis of all added stages gave 12,235 ``core_clk`` flops, 235
+too many. Two lane stages were taken out again: the pre-select of four
+weights ahead of the weight read, and the sum of partial squares of the
+residual. Both paths met at the grade's own placement without them, at
+synthesis for 0.833 ns (weight read +47.4 ps, residual square +2.5 ps, ideal
+clocks, LVT only), while every other added stage cuts a path that misses
+there. The grade then has 11,905 ``core_clk`` flops, in chains of 744 and
+745, and 1,188 ``hclk`` flops in two chains of 594.
+
+==============================  ===========  ======  ===========
+Flops                           Release 1.1  Grade   Added
+==============================  ===========  ======  ===========
+transform                       --           --      501
+five quantizers                 --           --      about 500
+lanes outside the quantizers    --           1,530   about 300
+pass 2                          --           --      about 90
+search                          1,353        2,154   801
+``core_clk`` in total           9,781        11,905  2,124
+==============================  ===========  ======  ===========
 
 Spare cells
 ~~~~~~~~~~~
