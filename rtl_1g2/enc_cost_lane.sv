@@ -48,13 +48,17 @@ module enc_cost_lane #(
   logic                read_block_end;
   logic                read_mb_end;
 
+  logic          [7:0] candidate_scale;
+  logic          [7:0] read_square_scale;
+  logic         [11:0] scale_square_high;
+  logic         [11:0] scale_square_low;
   logic         [15:0] end_square;
 
-  logic                level_valid [2:5];
-  logic                level_dc [2:5];
-  logic                level_mb_start [2:5];
-  logic                level_block_end [2:5];
-  logic                level_mb_end [2:5];
+  logic                level_valid [2:7];
+  logic                level_dc [2:7];
+  logic                level_mb_start [2:7];
+  logic                level_block_end [2:7];
+  logic                level_mb_end [2:7];
 
   logic signed  [11:0] dc_level;
   logic                dc_slice_start;
@@ -83,21 +87,24 @@ module enc_cost_lane #(
   logic         [15:0] length_sum;
   logic         [30:0] error_sum;
 
-  logic         [30:0] step_error;
-  logic          [3:0] step_digit;
-  logic         [35:0] step_base;
-  logic         [35:0] scaled;
-  logic         [11:0] square_digits;
   logic         [30:0] error_total;
+  logic         [32:0] error_triple;
+  logic         [32:0] multiple_low;
+  logic         [32:0] multiple_high;
+  logic         [15:0] square_digits;
   logic         [15:0] scaled_length;
-  logic                scale_valid [1:4];
+  logic         [34:0] partial;
+  logic         [35:0] scaled;
+  logic                scale_valid [1:7];
 
   // Gate the clock while no coefficient is in flight
   enc_clock_gate u_gate (
     .clk(clk),
-    .enable(!rst_n | zz_valid | input_valid | read_valid | level_valid[2] | level_valid[3] | level_valid[4]
-            | level_valid[5] | element_valid | sum_valid | scale_valid[1] | scale_valid[2] | scale_valid[3]
-            | scale_valid[4] | cost_valid),
+    .enable(!rst_n | zz_valid | input_valid | read_valid
+            | level_valid[2] | level_valid[3] | level_valid[4] | level_valid[5] | level_valid[6] | level_valid[7]
+            | element_valid | sum_valid
+            | scale_valid[1] | scale_valid[2] | scale_valid[3] | scale_valid[4] | scale_valid[5] | scale_valid[6]
+            | scale_valid[7] | cost_valid),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -119,7 +126,7 @@ module enc_cost_lane #(
   end
 
   // Read the weight and scale and decode the position
-  // Nothing after this stage reads the lane set, which may change at the next edge.
+  // This is the only stage that reads the lane set, which may change at the next edge.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -128,6 +135,8 @@ module enc_cost_lane #(
     end
   end
 
+  assign candidate_scale = lane_scale[8 * INDEX +: 8];
+
   always_ff @(posedge gated_clk) begin
     read_coef <= input_coef;
     if (input_block[1]) begin
@@ -135,7 +144,8 @@ module enc_cost_lane #(
     end else begin
       read_weight <= lane_luma_w[8 * input_pos +: 8];
     end
-    read_scale <= lane_scale[8 * INDEX +: 8];
+    read_scale <= candidate_scale;
+    read_square_scale <= (candidate_scale == 8'd0) ? 8'd1 : candidate_scale;
     read_dc <= (input_pos == 6'd0);
     read_slice_start <= (input_block == 7'd0);
     read_mb_start <= (input_block[2:0] == 3'd0) & (input_pos == 6'd0);
@@ -150,7 +160,7 @@ module enc_cost_lane #(
     end
   end
 
-  // Hold the macroblock, bank and scale until the entry leaves
+  // Hold the macroblock, bank and scale square until the entry leaves
   // One register is enough because macroblock ends are at least 512 coefficients apart.
   always_ff @(posedge gated_clk) begin
     if (input_valid && input_block[2:0] == 3'd7 && input_pos == 6'd63) begin
@@ -161,13 +171,12 @@ module enc_cost_lane #(
 
   always_ff @(posedge gated_clk) begin
     if (read_valid && read_mb_end) begin
-      if (read_scale == 8'd0) begin
-        end_square <= 16'd1;
-      end else begin
-        end_square <= 16'(read_scale) * 16'(read_scale);
-      end
+      scale_square_high <= 12'(read_square_scale) * 12'(read_square_scale[7:4]);
+      scale_square_low <= 12'(read_square_scale) * 12'(read_square_scale[3:0]);
     end
   end
+
+  assign end_square = {scale_square_high, 4'd0} + 16'(scale_square_low);
 
   // Quantize
   /* verilator lint_off PINCONNECTEMPTY */
@@ -185,12 +194,12 @@ module enc_cost_lane #(
   // Carry the position flags beside the quantizer
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int stage = 2; stage <= 5; stage++) begin
+      for (int stage = 2; stage <= 7; stage++) begin
         level_valid[stage] <= 1'b0;
       end
     end else begin
       level_valid[2] <= read_valid;
-      for (int stage = 3; stage <= 5; stage++) begin
+      for (int stage = 3; stage <= 7; stage++) begin
         level_valid[stage] <= level_valid[stage - 1];
       end
     end
@@ -201,7 +210,7 @@ module enc_cost_lane #(
     level_mb_start[2] <= read_mb_start;
     level_block_end[2] <= read_block_end;
     level_mb_end[2] <= read_mb_end;
-    for (int stage = 3; stage <= 5; stage++) begin
+    for (int stage = 3; stage <= 7; stage++) begin
       level_dc[stage] <= level_dc[stage - 1];
       level_mb_start[stage] <= level_mb_start[stage - 1];
       level_block_end[stage] <= level_block_end[stage - 1];
@@ -256,11 +265,14 @@ module enc_cost_lane #(
   end
 
   // Take the DC code length
+  // The length is held until the quantizer's level of the same coefficient arrives, two cycles later.
   always_ff @(posedge gated_clk) begin
-    dc_length <= 5'd1;
-    for (int bit_index = 1; bit_index < 13; bit_index++) begin
-      if (dc_code[bit_index]) begin
-        dc_length <= 5'(2 * bit_index + 1);
+    if (level_valid[4] && level_dc[4]) begin
+      dc_length <= 5'd1;
+      for (int bit_index = 1; bit_index < 13; bit_index++) begin
+        if (dc_code[bit_index]) begin
+          dc_length <= 5'(2 * bit_index + 1);
+        end
       end
     end
   end
@@ -287,8 +299,8 @@ module enc_cost_lane #(
 
   // Count zero levels since the last pair
   always_ff @(posedge gated_clk) begin
-    if (level_valid[5]) begin
-      if (level_dc[5] || level != 14'd0) begin
+    if (level_valid[7]) begin
+      if (level_dc[7] || level != 14'd0) begin
         run <= 6'd0;
       end else begin
         run <= run + 6'd1;
@@ -301,24 +313,24 @@ module enc_cost_lane #(
     if (!rst_n) begin
       element_valid <= 1'b0;
     end else begin
-      element_valid <= level_valid[5];
+      element_valid <= level_valid[7];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (level_dc[5]) begin
+    if (level_dc[7]) begin
       element_length <= 6'(dc_length);
       error_square <= 23'd0;
     end else begin
       if (level != 14'd0) begin
-        element_length <= pair_length + 6'(level_block_end[5]);
+        element_length <= pair_length + 6'(level_block_end[7]);
       end else begin
-        element_length <= 6'(level_block_end[5]);
+        element_length <= 6'(level_block_end[7]);
       end
       error_square <= 23'(residual) * 23'(residual);
     end
-    element_mb_start <= level_mb_start[5];
-    element_mb_end <= level_mb_end[5];
+    element_mb_start <= level_mb_start[7];
+    element_mb_end <= level_mb_end[7];
   end
 
   // Sum over the macroblock
@@ -342,30 +354,67 @@ module enc_cost_lane #(
     end
   end
 
-  // Scale the error by s * s, four bits of s * s a cycle
-  // Each step adds the next digit's product to the running sum shifted right by four, which leaves
-  // floor(E * s * s / 2^12) after the fourth step without rounding anywhere.
-  assign step_error = sum_valid ? error_sum : error_total;
-  assign step_digit = sum_valid ? end_square[3:0] : square_digits[3:0];
-  assign step_base = sum_valid ? 36'd0 : (scaled >> 4);
-
+  // Load the sums
+  // The next macroblock's first element may overwrite the sums at the next edge.
   always_ff @(posedge gated_clk) begin
-    scaled <= step_base + 36'(step_error) * 36'(step_digit);
-    square_digits <= sum_valid ? end_square[15:4] : (square_digits >> 4);
     if (sum_valid) begin
       error_total <= error_sum;
       scaled_length <= length_sum;
     end
   end
 
+  // Triple the error for the digit products
+  always_ff @(posedge gated_clk) begin
+    error_triple <= 33'(error_total) + {1'b0, error_total, 1'b0};
+  end
+
+  // Load the scale square and keep its first digit through the tripling cycle
+  always_ff @(posedge gated_clk) begin
+    if (sum_valid) begin
+      square_digits <= end_square;
+    end else if (!scale_valid[1]) begin
+      square_digits <= square_digits >> 4;
+    end
+  end
+
+  // Scale the error by s * s, four bits of s * s a step
+  // Each step adds the next digit's product to the running sum shifted right by four, which leaves
+  // floor(E * s * s / 2^12) after the fourth step without rounding anywhere.
+  always_comb begin
+    case (square_digits[1:0])
+      2'd0: multiple_low = 33'd0;
+      2'd1: multiple_low = 33'(error_total);
+      2'd2: multiple_low = {1'b0, error_total, 1'b0};
+      default: multiple_low = error_triple;
+    endcase
+    case (square_digits[3:2])
+      2'd0: multiple_high = 33'd0;
+      2'd1: multiple_high = 33'(error_total);
+      2'd2: multiple_high = {1'b0, error_total, 1'b0};
+      default: multiple_high = error_triple;
+    endcase
+  end
+
+  always_ff @(posedge gated_clk) begin
+    partial <= 35'(multiple_low) + {multiple_high, 2'd0};
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (scale_valid[3]) begin
+      scaled <= 36'(partial);
+    end else begin
+      scaled <= (scaled >> 4) + 36'(partial);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      for (int step = 1; step <= 4; step++) begin
+      for (int step = 1; step <= 7; step++) begin
         scale_valid[step] <= 1'b0;
       end
     end else begin
       scale_valid[1] <= sum_valid;
-      for (int step = 2; step <= 4; step++) begin
+      for (int step = 2; step <= 7; step++) begin
         scale_valid[step] <= scale_valid[step - 1];
       end
     end
@@ -376,12 +425,12 @@ module enc_cost_lane #(
     if (!rst_n) begin
       cost_valid <= 1'b0;
     end else begin
-      cost_valid <= scale_valid[4];
+      cost_valid <= scale_valid[7];
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (scale_valid[4]) begin
+    if (scale_valid[7]) begin
       if (scaled[35:34] != 2'd0) begin
         cost_entry <= {26'h3FFFFFF, scaled_length};
       end else begin

@@ -29,6 +29,9 @@ module enc_pass2 #(
   output logic         frag_last
 );
 
+  // Quantizer cycles from coefficient to level
+  localparam int QUANT_CYCLES = 6;
+
   logic               busy;
   logic               pass2_clk;
   logic               read_from_b;
@@ -36,11 +39,16 @@ module enc_pass2 #(
   logic               input_valid;
   logic [27:0]        input_pair;
   logic [11:0]        input_index;
+  logic [31:0]        input_select;
   logic [3:0]         input_mb;
   logic [4:0]         input_position;
   logic               input_chroma;
   logic [2:0]         input_choice;
   logic [7:0]         input_scale;
+  logic [7:0]         luma_weight_even;
+  logic [7:0]         luma_weight_odd;
+  logic [7:0]         chroma_weight_even;
+  logic [7:0]         chroma_weight_odd;
 
   logic signed [13:0] quant_coef_even;
   logic signed [13:0] quant_coef_odd;
@@ -56,9 +64,9 @@ module enc_pass2 #(
   logic signed [11:0] residual_odd;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [4:0]         side_valid;
-  logic [4:0]         side_last;
-  logic [4:0][4:0]    side_position;
+  logic [QUANT_CYCLES:0]      side_valid;
+  logic [QUANT_CYCLES:0]      side_last;
+  logic [QUANT_CYCLES:0][4:0] side_position;
   logic [1:0]         quant_component;
 
   logic signed [11:0] dc_level;
@@ -69,7 +77,7 @@ module enc_pass2 #(
   logic signed [11:0] dc_predictor;
   logic signed [12:0] dc_difference;
   logic [12:0]        dc_code;
-  logic [12:0]        dc_code_held;
+  logic [QUANT_CYCLES-4:0][12:0] dc_code_held;
 
   logic               block_start;
   logic               even_nonzero;
@@ -146,13 +154,16 @@ module enc_pass2 #(
     if (!rst_n) begin
       input_valid <= 1'b0;
       input_index <= 12'hfff;
+      input_select <= 32'h8000_0000;
     end else if (start) begin
       input_valid <= 1'b0;
       input_index <= 12'hfff;
+      input_select <= 32'h8000_0000;
     end else begin
       input_valid <= read_from_b ? pair_valid_b : pair_valid_a;
       if (read_from_b ? pair_valid_b : pair_valid_a) begin
         input_index <= input_index + 12'd1;
+        input_select <= {input_select[30:0], input_select[31]};
       end
     end
   end
@@ -176,11 +187,26 @@ module enc_pass2 #(
     end
   end
 
+  // Select the weights with the one-hot position
+  // The ring always holds the one-hot code of input_index[4:0]. An AND-OR tree on it is shallower than a multiplexer decoded from the index.
+  always_comb begin
+    luma_weight_even = 8'd0;
+    luma_weight_odd = 8'd0;
+    chroma_weight_even = 8'd0;
+    chroma_weight_odd = 8'd0;
+    for (int p = 0; p < 32; p++) begin
+      luma_weight_even = luma_weight_even | ({8{input_select[p]}} & pass2_luma_w[16*p +: 8]);
+      luma_weight_odd = luma_weight_odd | ({8{input_select[p]}} & pass2_luma_w[16*p+8 +: 8]);
+      chroma_weight_even = chroma_weight_even | ({8{input_select[p]}} & pass2_chroma_w[16*p +: 8]);
+      chroma_weight_odd = chroma_weight_odd | ({8{input_select[p]}} & pass2_chroma_w[16*p+8 +: 8]);
+    end
+  end
+
   always_ff @(posedge pass2_clk) begin
     quant_coef_even <= input_pair[13:0];
     quant_coef_odd <= input_pair[27:14];
-    quant_weight_even <= input_chroma ? pass2_chroma_w[16*input_position +: 8] : pass2_luma_w[16*input_position +: 8];
-    quant_weight_odd <= input_chroma ? pass2_chroma_w[16*input_position+8 +: 8] : pass2_luma_w[16*input_position+8 +: 8];
+    quant_weight_even <= input_chroma ? chroma_weight_even : luma_weight_even;
+    quant_weight_odd <= input_chroma ? chroma_weight_odd : luma_weight_odd;
     quant_scale <= input_scale;
     quant_component <= input_chroma ? (input_index[5] ? 2'd2 : 2'd1) : 2'd0;
   end
@@ -209,29 +235,27 @@ module enc_pass2 #(
   // Carry the position beside the quantizers
   always_ff @(posedge pass2_clk) begin
     if (!rst_n) begin
-      side_valid <= 5'd0;
-      side_last <= 5'd0;
+      side_valid <= '0;
+      side_last <= '0;
     end else begin
-      side_valid <= {side_valid[3:0], input_valid};
-      side_last <= {side_last[3:0], input_valid && (input_index == 12'hfff)};
+      side_valid <= {side_valid[QUANT_CYCLES-1:0], input_valid};
+      side_last <= {side_last[QUANT_CYCLES-1:0], input_valid && (input_index == 12'hfff)};
     end
   end
 
   always_ff @(posedge pass2_clk) begin
-    side_position <= {side_position[3:0], input_position};
+    side_position <= {side_position[QUANT_CYCLES-1:0], input_position};
   end
 
   // Predict the DC level per component
+  // The predictor is selected a cycle before the subtraction. It is settled by then, because a component's next DC coefficient comes at least 32 cycles after its last one.
   always_ff @(posedge pass2_clk) begin
     dc_level <= 12'(15'(quant_coef_even + 15'sd4) >>> 3);
     dc_component <= quant_component;
-  end
-
-  always_comb begin
-    case (dc_component)
-      2'd1: dc_predictor = predictor_cb;
-      2'd2: dc_predictor = predictor_cr;
-      default: dc_predictor = predictor_y;
+    case (quant_component)
+      2'd1: dc_predictor <= predictor_cb;
+      2'd2: dc_predictor <= predictor_cr;
+      default: dc_predictor <= predictor_y;
     endcase
   end
 
@@ -260,17 +284,21 @@ module enc_pass2 #(
     end else begin
       dc_code <= {12'(-dc_difference), 1'b1};
     end
-    dc_code_held <= dc_code;
+  end
+
+  // Hold the code until the levels arrive
+  always_ff @(posedge pass2_clk) begin
+    dc_code_held <= {dc_code_held[QUANT_CYCLES-5:0], dc_code};
   end
 
   // Count the zero run through each pair
-  assign block_start = side_position[4] == 5'd0;
+  assign block_start = side_position[QUANT_CYCLES] == 5'd0;
   assign even_nonzero = !block_start && (level_even != 14'd0);
   assign odd_nonzero = level_odd != 14'd0;
   assign run_odd = (block_start || even_nonzero) ? 6'd0 : run_even + 6'd1;
 
   always_ff @(posedge pass2_clk) begin
-    if (side_valid[4]) begin
+    if (side_valid[QUANT_CYCLES]) begin
       run_even <= odd_nonzero ? 6'd0 : run_odd + 6'd1;
     end
   end
@@ -280,23 +308,23 @@ module enc_pass2 #(
       symbol_valid <= 1'b0;
       symbol_last <= 1'b0;
     end else begin
-      symbol_valid <= side_valid[4];
-      symbol_last <= side_last[4];
+      symbol_valid <= side_valid[QUANT_CYCLES];
+      symbol_last <= side_last[QUANT_CYCLES];
     end
   end
 
   always_ff @(posedge pass2_clk) begin
-    symbol_dc <= side_valid[4] && block_start;
-    symbol_end <= side_valid[4] && (side_position[4] == 5'd31);
-    symbol_even <= side_valid[4] && even_nonzero;
-    symbol_odd <= side_valid[4] && odd_nonzero;
+    symbol_dc <= side_valid[QUANT_CYCLES] && block_start;
+    symbol_end <= side_valid[QUANT_CYCLES] && (side_position[QUANT_CYCLES] == 5'd31);
+    symbol_even <= side_valid[QUANT_CYCLES] && even_nonzero;
+    symbol_odd <= side_valid[QUANT_CYCLES] && odd_nonzero;
     symbol_level_even <= level_even;
     symbol_level_odd <= level_odd;
     symbol_negative_even <= negative_even;
     symbol_negative_odd <= negative_odd;
     symbol_run_even <= 7'(run_even) + 7'd2;
     symbol_run_odd <= 7'(run_odd) + 7'd2;
-    symbol_dc_code <= dc_code_held;
+    symbol_dc_code <= dc_code_held[QUANT_CYCLES-4];
   end
 
   // Build the codes of both positions
