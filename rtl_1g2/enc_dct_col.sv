@@ -63,30 +63,49 @@ module enc_dct_col (
   logic                bank;
   logic                frame_first;
   logic signed  [13:0] column [8];
+  logic                read_valid;
+  logic          [2:0] read_v;
+  logic          [5:0] read_position;
+  logic          [6:0] read_block;
+  logic                read_bank;
+  logic                read_first;
   logic signed  [14:0] folded [4];
+  logic         [10:0] magnitude [4];
+  logic          [3:1] fold_negative;
   logic                fold_valid;
-  logic          [2:0] fold_v;
   logic          [5:0] fold_position;
   logic          [6:0] fold_block;
   logic                fold_bank;
   logic                fold_first;
+  logic signed  [20:0] low_product [4];
+  logic signed  [19:0] high_product [4];
+  logic          [3:1] half_negative;
+  logic                half_valid;
+  logic          [5:0] half_position;
+  logic          [6:0] half_block;
+  logic                half_bank;
+  logic                half_first;
   logic signed  [25:0] product [4];
+  logic          [3:1] product_negative;
   logic                product_valid;
   logic          [5:0] product_position;
   logic          [6:0] product_block;
   logic                product_bank;
   logic                product_first;
   logic signed  [26:0] pair_sum [2];
+  logic                pair_short;
   logic                pair_valid;
   logic          [5:0] pair_position;
   logic          [6:0] pair_block;
   logic                pair_bank;
   logic                pair_first;
+  logic signed  [27:0] total;
 
   // Gate the clock while no block is in flight
   enc_clock_gate u_gate (
     .clk(clk),
-    .enable(!rst_n | block_start | active | fold_valid | product_valid | pair_valid | zz_valid),
+    .enable(!rst_n | block_start | active | read_valid | fold_valid | half_valid | product_valid | pair_valid
+            | zz_valid),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -128,43 +147,76 @@ module enc_dct_col (
 
   assign read_column = frequency_u;
 
-  // Fold the column into its even or odd half
-  always_comb begin
+  // Register the column read
+  // The 16-to-1 buffer multiplexer and the fold adder do not fit into one cycle together.
+  always_ff @(posedge gated_clk) begin
     for (int y = 0; y < 8; y++) begin
-      column[y] = read_data[14 * y +: 14];
+      column[y] <= read_data[14 * y +: 14];
     end
+    read_v <= frequency_v;
+    read_position <= position;
+    read_block <= block;
+    read_bank <= bank;
+    read_first <= frame_first & (position == 6'd0);
   end
 
+  // Fold the column into its even or odd half
+  // Only y = 1 to 3 carry a sign, because the constant of y = 0 is positive at every frequency.
   always_ff @(posedge gated_clk) begin
     for (int y = 0; y < 4; y++) begin
-      if (frequency_v[0]) begin
+      if (read_v[0]) begin
         folded[y] <= 15'(column[y]) - 15'(column[7 - y]);
       end else begin
         folded[y] <= 15'(column[y]) + 15'(column[7 - y]);
       end
+      if (BASIS[read_v][y] < 0) begin
+        magnitude[y] <= 11'(-BASIS[read_v][y]);
+      end else begin
+        magnitude[y] <= 11'(BASIS[read_v][y]);
+      end
     end
-    fold_v <= frequency_v;
-    fold_position <= position;
-    fold_block <= block;
-    fold_bank <= bank;
-    fold_first <= frame_first & (position == 6'd0);
+    for (int y = 1; y < 4; y++) begin
+      fold_negative[y] <= (BASIS[read_v][y] < 0);
+    end
+    fold_position <= read_position;
+    fold_block <= read_block;
+    fold_bank <= read_bank;
+    fold_first <= read_first;
   end
 
-  // Multiply by the basis
+  // Form the partial products of the low six and high five magnitude bits
   always_ff @(posedge gated_clk) begin
     for (int y = 0; y < 4; y++) begin
-      product[y] <= 26'(folded[y]) * 26'(BASIS[fold_v][y]);
+      low_product[y] <= 21'(folded[y]) * 21'($signed({1'b0, magnitude[y][5:0]}));
+      high_product[y] <= 20'(folded[y]) * 20'($signed({1'b0, magnitude[y][10:6]}));
     end
-    product_position <= fold_position;
-    product_block <= fold_block;
-    product_bank <= fold_bank;
-    product_first <= fold_first;
+    half_negative <= fold_negative;
+    half_position <= fold_position;
+    half_block <= fold_block;
+    half_bank <= fold_bank;
+    half_first <= fold_first;
   end
 
-  // Add the products in pairs
+  // Add the partial products
   always_ff @(posedge gated_clk) begin
-    pair_sum[0] <= 27'(product[0]) + 27'(product[1]);
-    pair_sum[1] <= 27'(product[2]) + 27'(product[3]);
+    for (int y = 0; y < 4; y++) begin
+      product[y] <= (26'(high_product[y]) <<< 6) + 26'(low_product[y]);
+    end
+    product_negative <= half_negative;
+    product_position <= half_position;
+    product_block <= half_block;
+    product_bank <= half_bank;
+    product_first <= half_first;
+  end
+
+  // Add the products in pairs with their signs
+  // A negative product enters inverted, one short of its negation, and the carry-in adds the one.
+  // When both products of the second pair are negative, the final sum adds the second one.
+  always_ff @(posedge gated_clk) begin
+    pair_sum[0] <= 27'(product[0]) + (27'(product[1]) ^ {27{product_negative[1]}}) + 27'(product_negative[1]);
+    pair_sum[1] <= (27'(product[2]) ^ {27{product_negative[2]}}) + (27'(product[3]) ^ {27{product_negative[3]}})
+                   + 27'(product_negative[2] | product_negative[3]);
+    pair_short <= product_negative[2] & product_negative[3];
     pair_position <= product_position;
     pair_block <= product_block;
     pair_bank <= product_bank;
@@ -172,8 +224,10 @@ module enc_dct_col (
   end
 
   // Round and send the coefficient
+  assign total = 28'(pair_sum[0]) + 28'(pair_sum[1]) + 28'sd8192 + 28'($signed({1'b0, pair_short}));
+
   always_ff @(posedge gated_clk) begin
-    zz_coef <= 14'((28'(pair_sum[0]) + 28'(pair_sum[1]) + 28'sd8192) >>> 14);
+    zz_coef <= 14'(total >>> 14);
     zz_pos <= pair_position;
     zz_block <= pair_block;
     zz_bank <= pair_bank;
@@ -183,13 +237,17 @@ module enc_dct_col (
   // Track valids
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
       fold_valid <= 1'b0;
+      half_valid <= 1'b0;
       product_valid <= 1'b0;
       pair_valid <= 1'b0;
       zz_valid <= 1'b0;
     end else begin
-      fold_valid <= active;
-      product_valid <= fold_valid;
+      read_valid <= active;
+      fold_valid <= read_valid;
+      half_valid <= fold_valid;
+      product_valid <= half_valid;
       pair_valid <= product_valid;
       zz_valid <= pair_valid;
     end

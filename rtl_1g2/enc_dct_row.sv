@@ -42,11 +42,17 @@ module enc_dct_row (
   logic               [2:0] row_index;
   logic                     active;
   logic               [2:0] column;
-  logic signed       [10:0] operand [4];
-  logic signed       [22:0] product [4];
-  logic                     product_valid;
-  logic               [2:0] product_row;
-  logic               [2:0] product_column;
+  logic signed       [10:0] selected [4];
+  logic signed       [11:0] operand [4];
+  logic              [10:0] magnitude [4];
+  logic                     operand_valid;
+  logic               [2:0] operand_row;
+  logic               [2:0] operand_column;
+  logic signed       [16:0] low_product [4];
+  logic signed       [15:0] high_product [4];
+  logic                     half_valid;
+  logic               [2:0] half_row;
+  logic               [2:0] half_column;
   logic signed       [23:0] pair_sum [2];
   logic                     pair_valid;
   logic               [2:0] pair_row;
@@ -57,7 +63,7 @@ module enc_dct_row (
   // Gate the clock while no row is in flight
   enc_clock_gate u_gate (
     .clk(clk),
-    .enable(!rst_n | sample_valid | active | product_valid | pair_valid | write_enable | block_start),
+    .enable(!rst_n | sample_valid | active | operand_valid | half_valid | pair_valid | write_enable | block_start),
     .test_enable(scan_en),
     .gated_clk(gated_clk)
   );
@@ -120,27 +126,46 @@ module enc_dct_row (
     end
   end
 
-  // Multiply by the basis
+  // Select the operand and its constant
+  // The operand carries the sign of its constant, and the multipliers take magnitudes only.
   always_comb begin
     for (int x = 0; x < 4; x++) begin
-      operand[x] = column[0] ? odd[x] : even[x];
+      selected[x] = column[0] ? odd[x] : even[x];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int x = 0; x < 4; x++) begin
-      product[x] <= 23'(operand[x]) * 23'(BASIS[column][x]);
+      if (BASIS[column][x] < 0) begin
+        operand[x] <= -12'(selected[x]);
+        magnitude[x] <= 11'(-BASIS[column][x]);
+      end else begin
+        operand[x] <= 12'(selected[x]);
+        magnitude[x] <= 11'(BASIS[column][x]);
+      end
     end
-    product_row <= row_index;
-    product_column <= column;
+    operand_row <= row_index;
+    operand_column <= column;
   end
 
-  // Add the products in pairs
+  // Form the partial products of the low six and high five magnitude bits
   always_ff @(posedge gated_clk) begin
-    pair_sum[0] <= 24'(product[0]) + 24'(product[1]);
-    pair_sum[1] <= 24'(product[2]) + 24'(product[3]);
-    pair_row <= product_row;
-    pair_column <= product_column;
+    for (int x = 0; x < 4; x++) begin
+      low_product[x] <= 17'(operand[x]) * 17'($signed({1'b0, magnitude[x][5:0]}));
+      high_product[x] <= 16'(operand[x]) * 16'($signed({1'b0, magnitude[x][10:6]}));
+    end
+    half_row <= operand_row;
+    half_column <= operand_column;
+  end
+
+  // Add the partial products in pairs of columns
+  always_ff @(posedge gated_clk) begin
+    pair_sum[0] <= (24'(high_product[0]) <<< 6) + 24'(low_product[0])
+                   + (24'(high_product[1]) <<< 6) + 24'(low_product[1]);
+    pair_sum[1] <= (24'(high_product[2]) <<< 6) + 24'(low_product[2])
+                   + (24'(high_product[3]) <<< 6) + 24'(low_product[3]);
+    pair_row <= half_row;
+    pair_column <= half_column;
   end
 
   // Round and register the output
@@ -157,14 +182,16 @@ module enc_dct_row (
   // The buffer flips after the last output of a block, so a block cut short keeps its buffer.
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      product_valid <= 1'b0;
+      operand_valid <= 1'b0;
+      half_valid <= 1'b0;
       pair_valid <= 1'b0;
       write_enable <= 1'b0;
       block_start <= 1'b0;
       buffer_select <= 1'b0;
     end else begin
-      product_valid <= active;
-      pair_valid <= product_valid;
+      operand_valid <= active;
+      half_valid <= operand_valid;
+      pair_valid <= half_valid;
       write_enable <= pair_valid;
       block_start <= pair_valid & (pair_row == 3'd7) & (pair_column == 3'd0);
       if (pair_valid && pair_row == 3'd7 && pair_column == 3'd7) begin

@@ -34,7 +34,6 @@ module enc_pix_in (
   logic        start;
   logic        accept;
   logic [12:0] count;
-  logic [15:0] index;
   logic        first;
   logic        last;
 
@@ -54,12 +53,12 @@ module enc_pix_in (
   end
 
   // Place the sample in its slice
+  // The end decode and the increments read the counters directly, because a frame start never ends a slice.
   assign start = input_valid & input_sof;
   assign accept = input_valid & (in_frame | input_sof);
   assign count = start ? 13'd0 : sample_count;
-  assign index = start ? 16'd0 : slice_index;
   assign first = start | first_slice;
-  assign last = accept & (count == 13'h1FFF);
+  assign last = input_valid & in_frame & ~input_sof & (sample_count == 13'h1FFF);
 
   // Count samples and slices
   always_ff @(posedge clk) begin
@@ -72,10 +71,15 @@ module enc_pix_in (
     end else begin
       if (start) begin
         in_frame <= 1'b1;
+        sample_count <= 13'd1;
+        slice_index <= 16'd0;
+      end else if (accept) begin
+        sample_count <= sample_count + 13'd1;
+      end
+      if (last) begin
+        slice_index <= slice_index + 16'd1;
       end
       if (accept) begin
-        sample_count <= count + 13'd1;
-        slice_index <= last ? index + 16'd1 : index;
         first_slice <= first & ~last;
       end
       if (last) begin
@@ -97,8 +101,8 @@ module enc_pix_in (
       slice_dropped <= start & (sample_count != 13'd0);
       slice_done <= last;
       if (last) begin
-        slice_number <= index;
-        slice_first <= first;
+        slice_number <= slice_index;
+        slice_first <= first_slice;
       end
     end
   end
