@@ -88,8 +88,8 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports $fabric_scan_out]
 # core_rst_n enters the first flop of its synchronizer as data. It takes the budget of the other core inputs, so that its one path has a clock.
 set_input_delay {*}$core_outside -max 400 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-# Bound core_rst_n by one core period, because it is asynchronous to core_clk and only the synchronizer's first flop takes it.
-set_max_delay 833 -from [get_ports core_rst_n]
+# Bound core_rst_n by one core period, because it is asynchronous to core_clk and only the synchronizer's first flop takes it. The bound leaves out the clock latency, as for the crossings: at 833 ps the latency counted into the input delay left the path to the bypass cell 64 ps short.
+set_max_delay -ignore_clock_latency 833 -from [get_ports core_rst_n]
 # No hold relation to core_clk exists for an asynchronous input.
 set_false_path -hold -from [get_ports core_rst_n]
 
