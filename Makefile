@@ -47,7 +47,7 @@ ci-flows:
 
 # Continuous integration
 # The flows run beside the bench sign-offs, whose log comes first.
-ci: model-test count-sync count-sync-bad
+ci: model-test count-sync count-sync-bad grade-unit-tests
 	status=0; \
 	mkdir -p build; \
 	$(MAKE) ci-flows > build/ci_flows.log 2>&1 & flows=$$!; \

@@ -12,6 +12,9 @@ GRADE_CHECKS = $(GRADE_FLOW)/checks
 # keep every voltage, so that repair can take SLVT cells where a path needs them.
 GRADE_SYNTH_DONT_USE = $(SYNTH_DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
 
+# The release's frozen outline holds the grade's cells at a starting utilization of 48%
+GRADE_UTILIZATION_PCT = 48
+
 # Spare cells: a grid of clusters (columns and rows) and their instance names
 GRADE_SPARE_CLUSTERS = 10 5
 GRADE_SPARE_PATTERN = spare_*
@@ -19,7 +22,7 @@ GRADE_SPARE_PATTERN = spare_*
 # The release's targets, run on the grade's sources, constraints and folder
 GRADE_MAKE = $(MAKE) FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) \
   FUNC_SDC=constraints/mezz_enc_1g2_func.sdc FLOW_SDC=constraints/mezz_enc_1g2_flow.sdc \
-  SYNTH_MAP_DONT_USE="$(GRADE_SYNTH_DONT_USE)" SCAN_MAX_LENGTH=750 \
+  SYNTH_MAP_DONT_USE="$(GRADE_SYNTH_DONT_USE)" SCAN_MAX_LENGTH=750 UTILIZATION_PCT=$(GRADE_UTILIZATION_PCT) \
   SPARE_CLUSTERS="$(GRADE_SPARE_CLUSTERS)" SPARE_PATTERN="$(GRADE_SPARE_PATTERN)" \
   PLACED_PICTURE=doc/figures/placed_1g2.png ROUTED_PICTURE=doc/figures/routed_1g2.png \
   EARLY_CONFIG=$(GRADE_CONFIG)
@@ -116,4 +119,17 @@ grade-signoff: grade-final $(ECO_DESIGN)
 	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gate-figures gate-figures-bad GATE_SIGNOFF=$(GRADE_SIGNOFF) CHECKS_BUILD=$(GRADE_CHECKS) || status=1; \
 	$(GRADE_MAKE_CHECKS) model-check model-check-bad || status=1; \
+	exit $$status
+
+# Unit tests of the added stages against release 1.1, each with its bad copy
+GRADE_UNITS = dct lane pass2 search
+
+.PHONY: grade-unit-tests
+grade-unit-tests: $(ECO_DESIGN)
+	status=0; \
+	for unit in $(GRADE_UNITS); do \
+	  echo "unit test $$unit"; \
+	  tests/grade/$$unit/run.sh || status=1; \
+	  tests/grade/$$unit/run.sh bad || status=1; \
+	done; \
 	exit $$status
