@@ -7,6 +7,7 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("endpoints", help="lines of slack, depth, start and end from flow/endpoint_timing.tcl")
+parser.add_argument("--under", type=float, default=0.0, help="slack limit of the list, in ps")
 parser.add_argument("--groups", type=int, default=20, help="how many start and end groups to list")
 args = parser.parse_args()
 
@@ -32,11 +33,11 @@ with open(args.endpoints) as lines:
             sys.exit(f"FAIL {args.endpoints}:{number}: expected slack, depth, start and end")
         rows.append((float(fields[0]), int(fields[1]), fields[2], fields[3]))
 if not rows:
-    print("no failing endpoint")
+    print(f"no endpoint under {args.under:g} ps")
     sys.exit(0)
 
 # Count by unit
-print(f"{len(rows)} failing endpoints, worst slack {min(r[0] for r in rows):.1f} ps, total {sum(r[0] for r in rows):.1f} ps")
+print(f"{len(rows)} endpoints under {args.under:g} ps, worst slack {min(r[0] for r in rows):.1f} ps, total {sum(r[0] for r in rows):.1f} ps")
 print()
 print(f"{'unit':<20} {'endpoints':>9} {'worst ps':>9} {'depth':>9}")
 units = collections.defaultdict(list)

@@ -20,10 +20,11 @@ if {$::env(TIMING_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Write one line per failing endpoint: slack, logic depth, start and end
+# Write one line per endpoint under the slack limit: slack, logic depth, start and end
 # The depth counts the cell outputs along the path after the launching register.
+set slack_limit [expr {[info exists ::env(TIMING_SLACK_MAX)] ? $::env(TIMING_SLACK_MAX) : 0}]
 set out [open $::env(TIMING_OUT) w]
-set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max 0]
+set ends [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $slack_limit]
 foreach path_end $ends {
   set slack [get_property $path_end slack]
   set depth -1
@@ -38,6 +39,6 @@ foreach path_end $ends {
   puts $out [format "%.1f %d %s %s" [expr {$slack}] $depth $start $end]
 }
 close $out
-puts "endpoint timing: [llength $ends] failing endpoints written to $::env(TIMING_OUT)"
+puts "endpoint timing: [llength $ends] endpoints under $slack_limit ps written to $::env(TIMING_OUT)"
 report_worst_slack -max -digits 1
 report_tns -digits 1
