@@ -38,12 +38,12 @@ signoff-function: $(ECO_DESIGN)
 	cat build/signoff_function.log build/signoff_eco_function.log; \
 	exit $$status
 
-# The grade's flow through placement with its checks, then release 1.0's
+# The grade's flow through placement with its checks
+# Release 1.0's flow left CI when a run with both took 21.7 minutes against
+# the 20-minute aim. make signoff compares its routed DEF and netlist with the
+# recorded sums.
 ci-flows:
-	status=0; \
-	$(MAKE) grade-ci-flow || status=1; \
-	$(MAKE) ci-flow || status=1; \
-	exit $$status
+	$(MAKE) grade-ci-flow
 
 # Continuous integration
 # The flows run beside the bench sign-offs, whose log comes first.
