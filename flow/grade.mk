@@ -28,7 +28,7 @@ GRADE_MAKE = $(MAKE) FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) \
   EARLY_CONFIG=$(GRADE_CONFIG)
 
 GRADE_MAKE_CHECKS = $(GRADE_MAKE) CHECKS_BUILD=$(GRADE_CHECKS) HANDOFF=$(GRADE_HANDOFF) ABSTRACT_BUILD=$(GRADE_FLOW)/abstract \
-  MODEL_BUILD=$(GRADE_FLOW)/models MODEL_SIGNOFF_TIMING=$(GRADE_SIGNOFF)/timing/func RULE_REPORT=$(GRADE_FLOW)/rule_check.txt
+  MODEL_BUILD=$(GRADE_FLOW)/models MODEL_CORE_PERIOD=833 MODEL_SIGNOFF_TIMING=$(GRADE_SIGNOFF)/timing/func RULE_REPORT=$(GRADE_FLOW)/rule_check.txt
 
 # Spare cells enter the layout at the scan swap
 $(GRADE_FLOW)/4_scan_swap.odb: $(wildcard flow/spare_cells.tcl)
@@ -118,8 +118,13 @@ grade-signoff: grade-final $(ECO_DESIGN)
 	$(MAKE) count-sync count-sync-bad COUNT_SYNC_RTL=rtl_1g2 COUNT_SYNC_BUILD=$(GRADE_FLOW)/count_sync || status=1; \
 	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gate-figures gate-figures-bad GATE_SIGNOFF=$(GRADE_SIGNOFF) CHECKS_BUILD=$(GRADE_CHECKS) || status=1; \
-	$(GRADE_MAKE_CHECKS) model-check model-check-bad || status=1; \
+	$(MAKE) grade-model-check || status=1; \
 	exit $$status
+
+# Timing models of the grade against its routed block, in a top at 0.833 ns
+.PHONY: grade-model-check
+grade-model-check:
+	$(GRADE_MAKE_CHECKS) model-check model-check-bad
 
 # Unit tests of the added stages against release 1.1, each with its bad copy
 GRADE_UNITS = dct lane pass2 search

@@ -11,7 +11,8 @@ MODEL_INPUTS = $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/10_final.spef $(FLOW_BUI
   $(HANDOFF)/work/func_model.sdc
 
 # One session of a corner: folder (named by the corner), libraries, source, constraints, rows, script, model
-MODEL_SESSION = CORNER_LIBS="$(2) $(MACRO_LIBS)" MODEL_CORNER=$(notdir $(1)) MODEL_SOURCE=$(3) MODEL_SDC=$(4) \
+MODEL_CORE_PERIOD ?= 1000
+MODEL_SESSION = MODEL_CORE_PERIOD=$(MODEL_CORE_PERIOD) CORNER_LIBS="$(2) $(MACRO_LIBS)" MODEL_CORNER=$(notdir $(1)) MODEL_SOURCE=$(3) MODEL_SDC=$(4) \
   MODEL_ROWS=$(1)/$(5).tsv MODEL_REFERENCE=$(1)/reference.tcl MODEL_LIB=$(7) MODEL_LEF=$(HANDOFF)/$(DESIGN_TOP).lef \
   MODEL_TOP_DIR=$(MODEL_TOP_DIR) FLOW_STAGE=$(5) $(PNR) flow/$(6).tcl > $(1)/$(5).log 2>&1 || (tail $(1)/$(5).log; exit 1)
 

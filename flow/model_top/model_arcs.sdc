@@ -3,7 +3,9 @@
 set_units -time ps -capacitance fF
 
 # Clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# MODEL_CORE_PERIOD gives the period of a faster grade of the block.
+set core_period [expr {[info exists ::env(MODEL_CORE_PERIOD)] ? $::env(MODEL_CORE_PERIOD) : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name hclk -period 2500 [get_ports hclk]
 set_propagated_clock [all_clocks]
 

@@ -3,13 +3,15 @@
 set_units -time ps -capacitance fF
 
 # Core clock
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# MODEL_CORE_PERIOD gives the period of a faster grade of the block.
+set core_period [expr {[info exists ::env(MODEL_CORE_PERIOD)] ? $::env(MODEL_CORE_PERIOD) : 1000}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Core registers outside the block
 # Clock them at the block's reference register, early and late, because the block's port budgets count from that register. The session sets both latencies from the routed block.
-create_clock -name core_outside -period 1000
+create_clock -name core_outside -period $core_period
 set_clock_latency -source -early $::core_clk_reference_early [get_clocks core_outside]
 set_clock_latency -source -late $::core_clk_reference_late [get_clocks core_outside]
 set_clock_uncertainty -setup 30 [get_clocks core_outside]
