@@ -94,6 +94,29 @@ one latency in six, since six ``core_clk`` cycles are two ``hclk`` cycles
 less 2 ps. Every other run of the bench, and the data of these two (every
 word of every slice), passed at every latency tried.
 
+Coverage and mutants with the race out of the way
+-------------------------------------------------
+
+To see what the sign-off's coverage and mutants make of the grade's RTL when
+neither race fires, the same three checks were run on a scratch copy of the
+grade's RTL in which ``search_done`` passes a fixed delay line of 11 cycles
+(latency 269), with a copy of the grade's configuration pointing at it
+(``signoff run ... --only bench,coverage,mutants``, in a scratch build
+folder). This is not the grade, and its figures are not the grade's
+sign-off::
+
+    bench        every run passes, 8,192 cycles a slice, latency 269
+    coverage     passes (nothing in uncovered.txt)
+    mutants      29 of 30 (96.7%) and 19 of 20 in control logic (95%)
+
+Its two survivors were ``u_bus_reset_sync.test_mode`` stuck at 0, in a
+module that the grade took unchanged from release 1.1, and ``read_bank``
+inverted in ``enc_dct_col``, which sends every slice to the other
+coefficient bank and reads it back from there, so that no port shows it.
+The grade's own unit test of the transform (``tests/grade/dct/run.sh``)
+compares the bank bit beside every coefficient with release 1.1's, and a
+copy of the RTL with that inversion fails it with 132,855 differences.
+
 Outcome
 -------
 
