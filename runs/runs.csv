@@ -27,3 +27,9 @@ clock_stacks_eco,clock_via_stacks.rst,3,18,final (GDS),24.6,0.0,13.9,0,,,
 signoff_frozen,signoff_frozen.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893
 release_1_0,release_1_0.rst,3,18,final (GDS),32.7,0.0,13.7,0,0,22467,54893
 release_1_1,release_1_1.rst,3,18,final (GDS) by ECO,20.1,0.0,8.5,0,0,22531,55318
+timing_baseline_1g2,timing_baseline_1g2.rst,3,18,final of release 1.1 timed at 0.833 ns,-151.7,-49683.5,,,,22531,55318
+grade_place_lvt,release_2_0.rst,3,18,detailed placement (LVT only),-47.5,-2048.6,,,not routed,,
+grade_route_first,release_2_0.rst,3,18,final,-63.7,-63.7,12.5,,0,,
+grade_route_reset_bound,release_2_0.rst,3,18,final,35.8,0.0,11.8,,0,24024,61306
+grade_skew_bound_20,release_2_0.rst,3,18,final,7.2,0.0,12.1,,0,,
+release_2_0,release_2_0.rst,3,18,final (GDS),35.8,0.0,11.8,,0,24024,61306
