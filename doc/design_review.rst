@@ -422,6 +422,12 @@ hand and ran nothing. That reading gave H1 to H11.
        the same) and the bound of 13.3 ns.
      - ``test=regs`` and ``make count-sync`` at 0.833 ns
 
+In the grade's release run (``runs/release_2_0.rst``) the lanes' squared
+error met by +53.5 ps at SS after routing (H1), the sign-off's electrical
+check passed with the spare tie nets as they are (H4), and the flow with
+the spares ran on the complete RTL through routing, with the stitch, scan,
+rule, spare and equivalence checks passing (H5).
+
 Points raised without a failing case: the search's decision cycle, which
 loads 84 flops with the next code (the grade's placement shows it as the
 search's worst path), the bank bit and macroblock index through the added

@@ -35,6 +35,80 @@ The figures in the other sections are release 1.0's; release 1.1's timing,
 power and drop, with the change from release 1.0, are in the release 1.1 run
 record (``runs/release_1_1.rst``).
 
+Release 2.0: the 1.2 GHz grade
+------------------------------
+
+Release 2.0 (``mezz_enc_1g2``) is release 1.1's function with ``core_clk`` at
+0.833 ns. It takes release 1.1's place in your floorplan unchanged: the
+outline, every pin's shape, layer and position, the pin order, the macro
+places and the LEF abstract's pins and obstructions, reserved tracks
+included, are release 1.1's (``make grade-abstract-compare`` compares the two
+abstracts). Note that the grade is not signed off: see the README.
+
+What differs for you:
+
+* ``make handoff-1g2`` writes the grade's views to ``build/handoff_1g2``,
+  with the same files and names as release 1.1's.
+* The timing models are the grade's, at SS and FF, and the functional
+  constraints give ``core_clk`` a period of 833 ps. The port budgets are the
+  same in ns, so the same external delays hold, now within a shorter cycle.
+* Power and current are higher, because the clock is 20% faster and the
+  block has about 2,100 more registers (figures below).
+* The scan chains are longer: 16 ``core_clk`` chains of 744 and 745 flops
+  and 2 ``hclk`` chains of 594, against at most 642 in release 1.1. Shift
+  takes up to 16% longer, 7.45 us at 10 ns a bit.
+* 504 spare cells (84 of them scan flops) and 84 tie cells stand in 42
+  clusters over the standard-cell area, named ``spare_*``. Their inputs are
+  tied and their outputs open, and each spare flop hangs on a free-running
+  ``core_clk`` leaf with D, SI and SE tied low, outside the chains. They are
+  for small metal-only changes on ``core_clk``. No spare flop is on
+  ``hclk``, so a change like release 1.1's, which needed 65 ``hclk`` flops,
+  needs more than the spares.
+* ``rule_check.txt`` of the grade reports five clock-wire shapes below M5
+  (rule 5(a), 0.57 um on three clock nets), which stay open. Rules 5(b) and
+  5(c) are met, so the reserved tracks are free.
+* The latency from a slice's last sample to its first word is 258 cycles
+  (release 1.1: 236), within the 400 of the specification. Every other cycle
+  relation at the ports is release 1.1's.
+
+The grade's figures, from its release run (``runs/release_2_0.rst``):
+
+=====================================  ==========================================
+Figure                                 Value
+=====================================  ==========================================
+Power at TT, ``test=budget_max``       99.7 mW, of it 87.3 mW in the SRAM macros
+                                       (estimate, at 14.4 and 4.8 mW each)
+Supply current, ``VDD`` and ``VSS``    142 mA each at 0.7 V
+Block's own static drop                2.65% (18.6 mV)
+``core_clk`` insertion, SS / TT / FF   272 / 204 / 167 ps
+``hclk`` insertion, SS / TT / FF       150 / 112 / 91 ps
+=====================================  ==========================================
+
+The power comes from the activity of ``test=budget_max``, because the
+``workload`` run fails on the bench's own timing at the grade's latency. Its
+slices arrive at one sample a cycle as the workload's do, with the largest
+budget.
+
+Port slack of the grade, worst over each group, from the block's own timing
+in the model check of the release run (setup at SS, hold at FF):
+
+=====================================  ========  ==========  ===========  ==========
+Ports                                  Clock     Budget      Setup slack  Hold slack
+                                                 (max, ns)   SS (ps)      FF (ps)
+=====================================  ========  ==========  ===========  ==========
+``pix_valid``, ``pix_sof``,            core_clk  0.40 in     +170.7       +21.9
+``pix_data``
+``bs_valid``, ``bs_first``,            core_clk  0.45 out    +135.6       +44.3
+``bs_last``, ``bs_data``
+``frame_sync``                         core_clk  0.50 out    +114.4       +54.2
+AHB inputs                             hclk      1.2 in      +626.3       +17.4
+``hreadyout``, ``hresp``, ``hrdata``   hclk      1.2 out     +483.0       +54.1
+=====================================  ========  ==========  ===========  ==========
+
+The grade's timing models were checked against its routed block as release
+1.0's were, in a top timed at 0.833 ns (``make grade-model-check``). The same
+derate note holds for them.
+
 Hand-off views
 --------------
 
