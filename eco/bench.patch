@@ -8,7 +8,7 @@
  
  Files
  -----
-@@ -118,6 +119,37 @@
+@@ -118,6 +119,55 @@
  Each core reset changes ``hazard_epoch``, which clears the history of both
  models, because the reset abandons the slices they hold.
  
@@ -26,6 +26,11 @@
 +The read must return one of those values, with bits 31:16 at 0. A read whose
 +window reaches back before the first core reset fails the run.
 +
++Times are kept in picoseconds, taken from ``$time`` in a package whose unit
++is 1 ps. Inside an integer cast the simulator returns ``$realtime`` in whole
++nanoseconds, which at a period of 0.833 ns gives a core reset release and a
++read that starts 124 ps later the same time.
++
 +The count is read in three ways:
 +
 +* Across a slice end, in every ``hclk`` cycle from before the slice's last
@@ -37,16 +42,29 @@
 +  below do it after resets and writes.
 +* As part of other traffic, judged by its window alone.
 +
++The reads across a slice end must start before its last word, so the bench
++claims the bus when 48 words of the slice are left. Other transfers wait while
++a claim is made, the transfer in progress ends, and the bus stays idle until
++16 words are left, when the reads begin. A transfer holds the bus for at most
++four ``hclk`` cycles (an ERROR response), 12 words at 0.833 ns, so the reads
++start in time in every slice of 48 words or more. In a shorter slice the reads
++begin at its first word, and where the last word may come less than 1.5
++``hclk`` cycles after the bus is free, the first read could start too late and
++the slice end counts as late.
++
 +Every vector case reads across each of its slice ends, except where a
-+register event of the case falls due within 2,000 samples, and compares the
-+count with the case's number of slices at the end. The events hold back
-+``pix_sof`` until they are done, so a read there would add gaps to the
-+stream. The log says how many slice ends were passed over.
++register event of the case falls due within 2,000 samples or the slice end
++is late, and compares the count with the case's number of slices at the end.
++The events hold back ``pix_sof`` until they are done, so a read there would
++add gaps to the stream. The log says how many slice ends were read across
++and how many were passed over for each reason. The reads across an 8-word
++slice in ``regs`` and after the resets in ``reset_both`` have no other
++traffic, and there a late slice end fails the run.
 +
  Runs
  ----
  
-@@ -125,9 +157,10 @@
+@@ -125,9 +175,10 @@
  Run                Stimulus and checks                                          Covers
  =================  ===========================================================  =================
  ``workload``       Case ``workload``: six slices at one sample a cycle with     throughput,
@@ -60,7 +78,7 @@
                     Prints ``FIGURE cycles_per_slice`` and ``FIGURE
                     latency_cycles``, and fails above 8,192 or 400.
  ``budget_min``     Case ``budget_min``: budget of 8 words, truncated slice.     exact budget
-@@ -158,6 +191,10 @@
+@@ -158,6 +209,10 @@
                     armed. COMMIT just after a ``pix_sof`` applies to the next
                     frame, COMMIT just before one to that frame or the next. A
                     ``BUDGET`` of 5 codes 8-word slices. ``DROPPED`` clear.
@@ -71,7 +89,7 @@
  ``reset_core``     Both resets at the 4-cycle minimum from a random state.      R3, R4
                     ``core_rst_n`` alone for 4 cycles while slice 1 is sent
                     and slice 2 arrives: slice 1 is cut, nothing more is sent.
-@@ -166,20 +203,32 @@
+@@ -166,20 +221,32 @@
                     the first ``hclk`` cycle. ``CORE_DEFAULTS`` reads 1 and
                     the sticky bits 0. A commit pending across a core reset is
                     taken by the next frame. A loaded commit is lost at the
@@ -111,7 +129,7 @@
  ``reset_sweep``    Measures one commit handshake, then asserts ``hresetn`` at   R3, meeting
                     every hclk offset and ``core_rst_n`` at every core offset    requests
                     through it, up to two cycles past its end. After
-@@ -187,7 +236,9 @@
+@@ -187,7 +254,9 @@
                     old or the new set, after ``core_rst_n`` with the new set
                     or the reset values, and ``CORE_DEFAULTS`` must agree. The
                     same for every cycle of a ``DROPPED`` clear, after which
@@ -122,7 +140,7 @@
  =================  ===========================================================  =================
  
  Review findings
-@@ -240,6 +291,13 @@
+@@ -240,6 +309,13 @@
    because the interface defines read data only in the last cycle of a data
    phase. A ``BUDGET`` above 2,048 is checked only in its read-back (raw or
    clamped).
@@ -138,7 +156,15 @@
    fewer than twelve times and is then rewritten more than 32 cycles later is
 --- a/tb/mezz_enc_tb.sv
 +++ b/tb/mezz_enc_tb.sv
-@@ -12,6 +12,7 @@
+@@ -5,6 +5,7 @@
+ module mezz_enc_tb;
+ 
+   import mezz_enc_tb_pkg::*;
++  import mezz_enc_tb_time::now_ps;
+ 
+   // Register map
+   localparam logic [11:0] CTRL = 12'h000;
+@@ -12,6 +13,7 @@
    localparam logic [11:0] ID = 12'h008;
    localparam logic [11:0] BUDGET = 12'h00C;
    localparam logic [11:0] SCALE0 = 12'h010;
@@ -146,7 +172,7 @@
    localparam logic [11:0] LUMA_W0 = 12'h100;
    localparam logic [11:0] CHROMA_W0 = 12'h140;
  
-@@ -20,6 +21,7 @@
+@@ -20,6 +22,7 @@
    localparam int DEFAULTS_BIT = 2;
    localparam int TRUNCATED_BIT = 3;
    localparam int DROPPED_BIT = 4;
@@ -154,27 +180,18 @@
  
    localparam int LATENCY_LIMIT = 400;
    localparam int SLICE_PERIOD_LIMIT = 8192;
-@@ -111,6 +113,10 @@
-     return (limit <= 1) ? 0 : int'(random_word() % limit);
-   endfunction
- 
-+  function automatic longint now_ps();
-+    return longint'($realtime * 1000.0 + 0.5);
-+  endfunction
-+
-   // Verdict
-   task automatic fail(string text);
-     errors++;
-@@ -207,6 +213,8 @@
+@@ -207,7 +210,10 @@
    logic [31:0] op_rdata [OPS];
    bit          op_error [OPS];
    int          op_waits [OPS];
 +  longint      op_start_ps [OPS];
 +  longint      op_last_ps [OPS];
    bit          bus_busy = 0;
++  bit          bus_claimed = 0;
    int          allowed_waits = 0;
    real         last_commit_ns = -1.0e9;
-@@ -215,6 +223,14 @@
+ 
+@@ -215,6 +221,14 @@
    logic [31:0] shadow [39];
    bit          shadow_known [39];
  
@@ -189,7 +206,7 @@
    //--------------------------------------------------------------------------
    // Core-side monitor
    //--------------------------------------------------------------------------
-@@ -330,6 +346,11 @@
+@@ -330,6 +344,11 @@
      core_edge++;
      if (core_rst_n !== 1'b1) begin
        reset_edges++;
@@ -201,7 +218,7 @@
        since_release = 0;
        in_frame = 0;
        slice_fill = 0;
-@@ -356,6 +377,7 @@
+@@ -356,6 +375,7 @@
          fail($sformatf("core reset of %0d edges, below the 4-cycle minimum", reset_edges));
        reset_edges = 0;
        since_release++;
@@ -209,7 +226,25 @@
        if (core_armed) begin
          if ($isunknown({bs_valid, bs_first, bs_last, frame_sync}))
            fail($sformatf("unknown control output: bs_valid=%b bs_first=%b bs_last=%b frame_sync=%b",
-@@ -622,7 +644,10 @@
+@@ -568,9 +588,17 @@
+     end
+   end
+ 
++  // Give way to a claim of the bus, which takes it after the transfer in progress
+   task automatic bus_acquire();
++    while (bus_busy || bus_claimed) @(negedge hclk);
++    bus_busy = 1;
++  endtask
++
++  task automatic bus_claim();
++    bus_claimed = 1;
+     while (bus_busy) @(negedge hclk);
+     bus_busy = 1;
++    bus_claimed = 0;
+   endtask
+ 
+   task automatic bus_release();
+@@ -622,7 +650,10 @@
        end
        ready = hready;
        if (data_index >= 0) begin
@@ -221,7 +256,7 @@
          else begin
            op_rdata[data_index] = hrdata;
            op_error[data_index] = hresp;
-@@ -632,6 +657,8 @@
+@@ -632,6 +663,8 @@
          data_index = (address_index < count) ? address_index : -1;
          address_index++;
          if (data_index < 0) break;
@@ -230,7 +265,7 @@
        end
        @(negedge hclk);
        if (ready) begin
-@@ -768,12 +795,192 @@
+@@ -768,12 +801,230 @@
      logic [31:0] id;
      read_ok(ID, id);
      num_cand = id[15:8];
@@ -302,7 +337,7 @@
 +  // Read in every hclk cycle until the bound has passed after a change of the count, or up to the limit
 +  longint count_read_starts [$];
 +
-+  task automatic count_reads(int limit, string what, output int changes);
++  task automatic count_reads(int limit, string what, output int changes, input bit held = 0);
 +    longint start_ps = 0;
 +    longint last_ps = 0;
 +    bit driving = 1;
@@ -315,7 +350,7 @@
 +    string summary = "";
 +    changes = 0;
 +    count_read_starts.delete();
-+    bus_acquire();
++    if (!held) bus_claim();
 +    @(negedge hclk);
 +    hsel = 1;
 +    htrans = 2'b10;
@@ -374,30 +409,59 @@
 +               real'(last_old_ps - count_since_ps[$]) / 1000.0, real'(count_bound_ps()) / 1000.0);
 +  endtask
 +
++  // Words left in the slice on bs_data, or the maximum between slices
++  function automatic int words_left();
++    int remaining = MAX_BUDGET;
++    if (in_slice)
++      for (int a = 0; a < current.alternatives; a++)
++        if (alternative_ok[a] && current.length[a] - slice_words < remaining) remaining = current.length[a] - slice_words;
++    return remaining;
++  endfunction
++
 +  // Wait until the slice on bs_data has at most this many words left
 +  task automatic wait_slice_end(int words, output bit found);
 +    for (int i = 0; i < 3 * SLICE_SAMPLES; i++) begin
-+      int remaining = MAX_BUDGET;
-+      if (in_slice)
-+        for (int a = 0; a < current.alternatives; a++)
-+          if (alternative_ok[a] && current.length[a] - slice_words < remaining) remaining = current.length[a] - slice_words;
-+      found = remaining <= words;
++      found = words_left() <= words;
 +      if (found) return;
 +      @(negedge core_clk);
 +    end
 +  endtask
 +
 +  // Reads from just before a slice's last word to past the bound
-+  task automatic reads_across_slice_end(string what);
++  // The bus is claimed while 48 words are left, because a transfer in progress
++  // can hold it for four hclk cycles. The slice end counts as late when the
++  // first read could not start before its last word.
++  task automatic reads_across_slice_end(string what, output bit late);
 +    int changes;
++    int done;
 +    bit found;
-+    wait_slice_end(16, found);
++    late = 0;
++    wait_slice_end(48, found);
 +    if (!found) begin
 +      fail($sformatf("%s: no slice came to its end", what));
 +      return;
 +    end
-+    count_reads(2000, what, changes);
++
++    // Hold the bus idle until 16 words are left
++    done = slices_done;
++    bus_claim();
++    while (slices_done == done && words_left() > 16) @(negedge core_clk);
++
++    // Pass over the slice end when its last word may come before the first read starts, 1.5 hclk cycles from now
++    if (slices_done != done || (words_left() - 1) * core_period <= 1.5 * hclk_period) begin
++      late = 1;
++      bus_release();
++      return;
++    end
++    count_reads(2000, what, changes, 1);
 +    if (changes != 1) fail($sformatf("%s: the count changed %0d times during the reads, not once", what, changes));
++  endtask
++
++  // Reads across a slice end that must take place
++  task automatic reads_across_one_slice_end(string what);
++    bit late;
++    reads_across_slice_end(what, late);
++    if (late) fail($sformatf("%s: the reads could not start before the slice's last word", what));
 +  endtask
 +
 +  // Reads across every slice end of a case, except where a register event falls due
@@ -405,26 +469,35 @@
 +  task automatic count_watch();
 +    int last = slices_done + expected.size();
 +    int skipped = 0;
++    int late_ends = 0;
++    int read_ends = 0;
 +    for (int s = slices_done; s < last; s++) begin
 +      bit found;
 +      bit due;
-+      wait_slice_end(16, found);
++      bit late;
++      wait_slice_end(48, found);
 +      if (!found) return;
 +      due = events_waiting;
 +      if (events_done < case_event_count && longint'(case_events[events_done][79:48]) < sample_seq - case_base + 2000)
 +        due = 1;
 +      if (due) skipped++;
-+      else reads_across_slice_end($sformatf("reads across the end of slice %0d", s));
++      else begin
++        reads_across_slice_end($sformatf("reads across the end of slice %0d", s), late);
++        if (late) late_ends++;
++        else read_ends++;
++      end
 +      for (int i = 0; i < SLICE_SAMPLES && slices_done <= s; i++) @(negedge core_clk);
 +    end
 +    if (skipped > 0) $display("  %0d slice ends not read across, because register events were due", skipped);
++    if (late_ends > 0) $display("  %0d slice ends not read across, because the bus was not free before the last word", late_ends);
++    $display("  %0d of %0d slice ends read across", read_ends, skipped + late_ends + read_ends);
 +  endtask
 +
 +  //--------------------------------------------------------------------------
    // Pixel driver
    //--------------------------------------------------------------------------
  
-@@ -1024,6 +1231,7 @@
+@@ -1024,6 +1275,7 @@
        read_status(status);
        read_ok(ID, data);
        if (data[15:8] != num_cand) fail($sformatf("ID reads %h during traffic", data));
@@ -432,7 +505,7 @@
        round++;
  
        // Write and read back a register while no commit is pending, then restore it
-@@ -1060,6 +1268,7 @@
+@@ -1060,6 +1312,7 @@
      fork
        run_case_events();
        run_case_stream(gap_percent);
@@ -440,7 +513,7 @@
        if (name == "workload") fabric_traffic();
        if (name == "truncate") clear_truncated();
      join
-@@ -1086,6 +1295,7 @@
+@@ -1086,6 +1339,7 @@
        fail($sformatf("the stream dropped %0d slices, info.txt says %0d", drops_predicted, case_dropped));
      if (truncated_seen != case_truncated)
        fail($sformatf("%0d truncated slices seen, info.txt says %0d", truncated_seen, case_truncated));
@@ -448,7 +521,7 @@
    endtask
  
    // Clear TRUNCATED once after the first truncated slice, and see it read 0 in time
-@@ -1315,8 +1525,8 @@
+@@ -1315,8 +1569,8 @@
      int refused_busy = 0;
      int refused_pending = 0;
      longint key;
@@ -459,7 +532,7 @@
  
      power_up(10, 10);
      read_id();
-@@ -1326,6 +1536,7 @@
+@@ -1326,6 +1580,7 @@
      $display("  reset values");
      expect_register(STATUS, 32'h0000_0004, "STATUS after both resets");
      expect_register(CTRL, 32'h0, "CTRL after both resets");
@@ -467,7 +540,7 @@
  
      $display("  programmed set: read after write");
      program_set(sets[SET_A]);
-@@ -1344,6 +1555,7 @@
+@@ -1344,6 +1599,7 @@
  
      $display("  transfers that get ERROR and change nothing");
      write_error(ID, 32'h0);
@@ -475,7 +548,7 @@
      foreach (unmapped[i]) begin
        ahb_access(0, unmapped[i], 0, 1, data);
        ahb_access(1, unmapped[i], 32'hFFFF_FFFF, 1, data);
-@@ -1357,10 +1569,12 @@
+@@ -1357,10 +1613,12 @@
          sized_access(1, SCALE0, 3'(size), 1);
          sized_access(1, LUMA_W0 + 12'h10, 3'(size), 1);
          sized_access(0, STATUS, 3'(size), 1);
@@ -488,7 +561,7 @@
  
      $display("  IDLE, BUSY, unselected and hready-low transfers");
      bus_acquire();
-@@ -1444,6 +1658,11 @@
+@@ -1444,6 +1702,11 @@
      wait_slices(1, "frame 1");
      expect_status(32'h0, 32'h7, "after the load");
  
@@ -500,19 +573,19 @@
      $display("  a frame dropped before its first coefficient keeps the load armed");
      program_set(sets[SET_B]);
      commit();
-@@ -1491,7 +1710,10 @@
+@@ -1491,7 +1754,10 @@
      program_set(sets[SET_SMALL]);
      commit();
      idle_core(40);
 -    send_frame(1, SET_SMALL, -1);
 +    fork
 +      send_frame(1, SET_SMALL, -1);
-+      reads_across_slice_end("reads across the end of an 8-word slice");
++      reads_across_one_slice_end("reads across the end of an 8-word slice");
 +    join
      wait_slices(9, "frame 9");
  
      $display("  sticky DROPPED: writing 0 keeps it, writing 1 clears it");
-@@ -1543,7 +1765,10 @@
+@@ -1543,7 +1809,10 @@
      case_base = sample_seq;
      load_case("defaults");
      fork
@@ -524,7 +597,7 @@
        run_case_stream(0);
      join
      wait_slices(done + case_slices, "defaults case after core reset");
-@@ -1551,23 +1776,46 @@
+@@ -1551,23 +1820,46 @@
      expect_status(32'h4, 32'h1F, "STATUS after core reset");
      check_programmed_kept("programmed set after core reset");
  
@@ -576,7 +649,7 @@
    // hresetn of the minimum length with one transfer whose address phase is at H0
    task automatic fabric_reset_then(bit write, logic [11:0] addr, logic [31:0] data, output bit error, output logic [31:0] read_data);
      bit aborted;
-@@ -1623,7 +1871,13 @@
+@@ -1623,7 +1915,13 @@
      read_status(later);
      if (data !== later) fail($sformatf("STATUS read at H0 gives %h, then %h", data, later));
      fabric_reset_then(0, ID, 0, error, data);
@@ -591,7 +664,7 @@
  
      $display("  hresetn with a commit pending and no frame");
      write_ok(SCALE0, set_register(sets[SET_A], 1));
-@@ -1639,6 +1893,21 @@
+@@ -1639,6 +1937,21 @@
      commit();
      send_frame(1, SET_B, -1);
      wait_slices(done + 2, "frame after a new commit");
@@ -613,7 +686,7 @@
    endtask
  
    // Random bus and pixel activity while a reset is held, all of which must be ignored
-@@ -1669,6 +1938,7 @@
+@@ -1669,6 +1982,7 @@
      make_sets();
      make_synthetic();
      expect_register(STATUS, 32'h0000_0004, "STATUS after power-up");
@@ -621,7 +694,7 @@
      program_set(sets[SET_A]);
      commit();
      send_frame(1, SET_A, -1);
-@@ -1726,13 +1996,18 @@
+@@ -1726,13 +2040,18 @@
  
        // Count only slices that end after the core reset; a truncated slice can end before it
        if (slices_done != done) fail($sformatf("%0d slices sent after the reset cut the frame", slices_done - done));
@@ -632,7 +705,7 @@
 -      wait_slices(done + 1, "frame after both resets");
 +      fork
 +        wait_slices(done + 1, "frame after both resets");
-+        reads_across_slice_end("reads across the first slice end after both resets");
++        reads_across_one_slice_end("reads across the first slice end after both resets");
 +      join
        commit();
        send_frame(1, SET_A, -1);
@@ -641,7 +714,7 @@
      end
    endtask
  
-@@ -1762,6 +2037,7 @@
+@@ -1762,6 +2081,7 @@
      longint start_core;
      longint start_hclk;
      logic [31:0] status;
@@ -649,7 +722,7 @@
  
      power_up(4, 4);
      read_id();
-@@ -1816,6 +2092,7 @@
+@@ -1816,6 +2136,7 @@
        while (headers_seen <= done) @(negedge core_clk);
        if (leading_set >= 0) outcome[leading_set == chosen ? 1 : 0]++;
        wait_commit_idle(2000);
@@ -657,7 +730,7 @@
      end
      wait_slices(slices_done + expected.size(), "hresetn sweep");
      $display("  hresetn sweep: %0d frames kept the old set, %0d took the new one", outcome[0], outcome[1]);
-@@ -1839,6 +2116,7 @@
+@@ -1839,6 +2160,7 @@
        join
        send_frame(1, chosen, SET_DEFAULT);
        wait_slices(done + 1, "frame after a core reset in the handshake");
@@ -665,7 +738,7 @@
        outcome[last_alternative == chosen ? 1 : 0]++;
        read_status(status);
        if (last_alternative >= 0 && status[DEFAULTS_BIT] !== (last_alternative == SET_DEFAULT))
-@@ -1861,6 +2139,7 @@
+@@ -1861,6 +2183,7 @@
        read_status(status);
        if (status[DROPPED_BIT]) kept++;
        else cleared++;
@@ -673,7 +746,7 @@
        if (status[DROPPED_BIT]) expect_sticky_clear(DROPPED_BIT, "DROPPED after hresetn");
        make_drop();
        wait_status_bit(DROPPED_BIT, 1, 40, "DROPPED set again after hresetn");
-@@ -1882,6 +2161,7 @@
+@@ -1882,6 +2205,7 @@
        idle_core(2);
        repeat (6) @(negedge hclk);
        expect_status(32'h0, 32'h1 << DROPPED_BIT, "DROPPED after a core reset in its clear");
@@ -681,7 +754,7 @@
        make_drop();
        wait_status_bit(DROPPED_BIT, 1, 40, "DROPPED set again after core reset");
        expect_sticky_clear(DROPPED_BIT, "DROPPED again after core reset");
-@@ -1930,6 +2210,8 @@
+@@ -1930,6 +2254,8 @@
      $display("mezz_enc_tb: run %s, seed %0d, core period %0.3f ns", test_name, seed, core_period);
      for (int i = 0; i < RING; i++) ring_seq[i] = -1;
      for (int i = 0; i < 39; i++) shadow_known[i] = 0;
@@ -690,7 +763,7 @@
      case (test_name)
        "reset_sweep": watchdog_ns = 6.0e7;
        "reset_core", "reset_fabric", "reset_both", "regs": watchdog_ns = 1.0e7;
-@@ -1958,6 +2240,10 @@
+@@ -1958,6 +2284,10 @@
        "reset_sweep": test_reset_sweep();
        default: fail({"unknown run ", test_name});
      endcase
@@ -701,3 +774,23 @@
      finish_run();
    end
  
+--- a/tb/mezz_enc_tb_pkg.sv
++++ b/tb/mezz_enc_tb_pkg.sv
+@@ -281,3 +281,17 @@
+   endclass
+ 
+ endpackage
++
++// Time stamps in picoseconds
++// The simulator returns $realtime in whole nanoseconds inside an integer cast,
++// so stamps take $time in a package whose own unit is 1 ps.
++package mezz_enc_tb_time;
++
++  timeunit 1ps;
++  timeprecision 1ps;
++
++  function automatic longint now_ps();
++    return longint'($time);
++  endfunction
++
++endpackage
