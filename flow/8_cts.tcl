@@ -70,8 +70,144 @@ proc register_arrivals {clock} {
   list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] [llength $times]
 }
 
-# Collect the ungated buffer outputs of the core tree
+# Upsize heavily loaded small leaf buffers
+# Once routed, BUFx4 leaves that drive many registers reach them last of the
+# whole tree, although the tree balances them here. With CTS_LEAF_UPSIZE_SINKS
+# set, every BUFx4 leaf buffer with at least that many register clock pins
+# becomes a BUFx8. A value of 0 leaves the tree as built.
+set upsize_sinks [expr {[info exists ::env(CTS_LEAF_UPSIZE_SINKS)] ? $::env(CTS_LEAF_UPSIZE_SINKS) : 0}]
+if {$upsize_sinks > 0} {
+  set wider [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set upsized 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx4_ASAP7_75t_L" || ![string match clkbuf_leaf_* [$inst getName]]} continue
+    set sinks 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        incr sinks
+      }
+    }
+    if {$sinks < $upsize_sinks} continue
+    $inst swapMaster $wider
+    incr upsized
+  }
+  puts "upsized $upsized BUFx4 leaf buffers with $upsize_sinks or more registers to BUFx8"
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Delay early gated branches
+# A gated branch that the tree balances here can still reach its registers
+# well before the rest once routed, because its single level of wide buffers
+# is priced differently from the many levels of the free tree. Each entry
+# GATE:PS of CTS_LATE_GATES, read from the routed register arrivals, gets a
+# buffer ahead of the gate's clock pin, of the size whose delay at this stage
+# comes nearest to PS, found by timing each size.
+proc gate_registers {gate} {
+  set found {}
+  set frontier [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $frontier]} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
+        lappend frontier [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential] && ![$master isBlock]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [rise_arrival $pin]}]
+  }
+  expr {$total / [llength $pins]}
+}
+
 set ::clock_tree_built 1
+set late_gates [expr {[info exists ::env(CTS_LATE_GATES)] ? $::env(CTS_LATE_GATES) : {}}]
+set delay_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+foreach entry $late_gates {
+  lassign [split $entry :] gate_name offset
+  if {![string is double -strict $offset]} {
+    stage_fail "CTS_LATE_GATES entry $entry is not GATE:PS"
+  }
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} {
+    stage_fail "no clock gate $gate_name for CTS_LATE_GATES"
+  }
+  set behind [gate_registers $gate]
+  if {![llength $behind]} {
+    stage_fail "no register behind $gate_name"
+  }
+
+  # Time a sample of the gate's registers and the mean of the others
+  set step [expr {max(1, [llength $behind] / 64)}]
+  set sample {}
+  for {set index 0} {$index < [llength $behind]} {incr index $step} {
+    lappend sample [lindex $behind $index]
+  }
+  set inside [dict create]
+  foreach pin $behind {
+    dict set inside [file dirname $pin] 1
+  }
+  set others {}
+  dict for {pin time} [dict get [::clock_arrival::sinks core_clk] ss] {
+    set cell [get_cells -of_objects $pin]
+    if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    if {[dict exists $inside [get_full_name $cell]]} continue
+    lappend others $time
+  }
+  set others_mean [expr {[tcl::mathop::+ {*}$others] / [llength $others]}]
+  set before [mean_arrival $sample]
+  set target [expr {$before + $offset}]
+
+  # Hang the gate's clock pin on a new buffer and try each size
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set base [string map {. _ \\ {} [ _ ] _} $gate_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $delay_masters 0]] "${base}_clock_delay"]
+  set delayed [odb::dbNet_create $block "${base}_clock_delayed"]
+  $delayed setSigType CLOCK
+  $clock_pin disconnect
+  $clock_pin connect $delayed
+  [$buffer findITerm Y] connect $delayed
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  lassign [$gate getLocation] gate_x gate_y
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  set best ""
+  set best_error 1e30
+  foreach master_name $delay_masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set mean [mean_arrival $sample]
+    puts [format "%s: %s gives its registers %.1f ps, target %.1f ps" $gate_name $master_name $mean $target]
+    if {abs($mean - $target) < $best_error} {
+      set best_error [expr {abs($mean - $target)}]
+      set best $master_name
+    }
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best]
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "%s: %d registers at %.1f ps before, %s ahead of the clock pin for %.1f ps later, the other registers at %.1f ps" \
+    $gate_name [llength $behind] $before $best $offset $others_mean]
+}
+if {[llength $late_gates]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Collect the ungated buffer outputs of the core tree
 lassign [register_arrivals core_clk] core_early core_mean core_late core_sinks
 set taps {}
 set frontier [list [[$block findBTerm core_clk] getNet]]
@@ -81,7 +217,7 @@ while {[llength $frontier]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUF* [[$inst getMaster] getName]] || [string match *_clock_delay [$inst getName]]} continue
     set output [$inst findITerm Y]
     set arrival [rise_arrival [$inst getName]/Y]
     if {$arrival eq ""} continue

@@ -9,7 +9,8 @@ file mkdir $reports
 # stack_eco.py rewrites the routed DEF; only the wiring of the upper clock
 # nets changes, and the netlist and placement stay as routed.
 set moved_def $build/9_stack_eco_in.def
-if {[catch {exec python3 flow/stack_eco.py $build/9_route.def $build/reports/clock_upper_nets.txt $moved_def $reports/9_stack_eco.rpt} result]} {
+set options [expr {[info exists ::env(STACK_ECO_JUNCTIONS)] && $::env(STACK_ECO_JUNCTIONS) ? {--junctions} : {}}]
+if {[catch {exec python3 flow/stack_eco.py {*}$options $build/9_route.def $build/reports/clock_upper_nets.txt $moved_def $reports/9_stack_eco.rpt} result]} {
   stage_fail "stack_eco.py: $result"
 }
 puts $result

@@ -88,13 +88,25 @@ HOLD_MARGIN = 10
 SRAM_TAP_REACH = 100
 # Pins of upper clock nets stay this far (um) from an M5 strap's centre, so that their via stacks find a free M5 track
 CLOCK_PIN_CLEARANCE = 0.2
+# Let the via stack ECO also move a riser where two M6 wires of its net meet
+STACK_ECO_JUNCTIONS = 0
+export STACK_ECO_JUNCTIONS
+# Clock gates keep this far (um) from the other pins of a clock net that also feeds buffers; 0 leaves them in place
+CLOCK_PIN_SEPARATION = 0
+export CLOCK_PIN_SEPARATION
+# Clock gates whose registers the tree clocks early, each given a buffer ahead of its clock pin
+CTS_LATE_GATES =
+export CTS_LATE_GATES
+# BUFx4 leaf buffers with at least this many registers become BUFx8; 0 leaves the tree as built
+CTS_LEAF_UPSIZE_SINKS = 0
+export CTS_LEAF_UPSIZE_SINKS
 export CTS_MAX_SKEW CTS_SINK_SLEW SRAM_CLOCK_LEAD SRAM_TAP_REACH HOLD_MARGIN CLOCK_PIN_CLEARANCE
 
 STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad early \
+.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -206,6 +218,12 @@ $(ROUTED_PICTURE): $(call STAGE_DB,10_final) flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(FLOW_BUILD)/routed_full.png openroad -no_init -no_splash -exit flow/routed_picture.tcl > $(FLOW_BUILD)/routed_picture.log 2>&1 || (tail $(FLOW_BUILD)/routed_picture.log; exit 1)
 	convert $(FLOW_BUILD)/routed_full.png -colors 8 $@
 	@echo "wrote $@ from $(FLOW_BUILD)/10_final.def"
+
+# Register clock arrivals at SS on the routed layout, one line a register
+register-arrivals: $(call STAGE_DB,10_final) flow/register_arrivals.tcl
+	ARRIVAL_REPORT=$(FLOW_BUILD)/reports/10_register_arrivals.tsv CORNER_SDC=$(FUNC_SDC) CORNER_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FLOW_STAGE=timing \
+	  $(PNR) flow/register_arrivals.tcl > $(FLOW_BUILD)/10_register_arrivals.log 2>&1 || (tail $(FLOW_BUILD)/10_register_arrivals.log; exit 1)
+	python3 flow/arrival_summary.py $(FLOW_BUILD)/reports/10_register_arrivals.tsv
 
 # Padding, reserved tracks, pins and chains on the routed layout
 check-routed: $(call STAGE_DB,10_final)

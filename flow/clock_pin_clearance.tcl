@@ -171,3 +171,77 @@ puts "clock pin clearance: [llength $strap_x] M5 straps, [dict size $upper_pins]
 foreach line $stuck {
   puts "clock pin clearance: no clear place within 60 sites for $line"
 }
+
+# Keep clock gates clear of the other pins of a buffering clock net
+# A clock gate's CLK pin is an M2 rail across the cell. Where it lies within
+# CLOCK_PIN_SEPARATION um of another pin on a net that also feeds buffers,
+# the router can join the two on M3 rather than lift each to M5, and rule 5(a)
+# counts that link. Such a gate moves by whole sites until it is clear, and
+# is held there. A separation of 0 leaves every gate in place.
+set separation [expr {[info exists ::env(CLOCK_PIN_SEPARATION)] ? round($::env(CLOCK_PIN_SEPARATION) * $dbu) : 0}]
+
+proc box_gap {first second} {
+  set dx [expr {max(0, max([lindex $first 0], [lindex $second 0]) - min([lindex $first 2], [lindex $second 2]))}]
+  set dy [expr {max(0, max([lindex $first 1], [lindex $second 1]) - min([lindex $first 3], [lindex $second 3]))}]
+  expr {max($dx, $dy)}
+}
+
+proc iterm_box {iterm} {
+  set box [$iterm getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+set separated 0
+set crowded {}
+if {$separation > 0} {
+  foreach name $upper {
+    set net [$block findNet $name]
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {!$buffered} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match ICG* [[$inst getMaster] getName]] || [$iterm getMTerm] ne [[$inst getMaster] findMTerm CLK]} continue
+      set others {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lappend others [iterm_box $other]
+        }
+      }
+      set own [iterm_box $iterm]
+      set close [expr {[llength $others] && [tcl::mathfunc::min {*}[lmap box $others {box_gap $own $box}]] < $separation}]
+      if {!$close} continue
+      lassign [$inst getLocation] x y
+      set ranges [pin_ranges $iterm]
+      set found ""
+      for {set step 1} {$step <= 120 && $found eq ""} {incr step} {
+        foreach sign {1 -1} {
+          set dx [expr {$sign * $step * $site_width}]
+          set moved_box [list [expr {[lindex $own 0] + $dx}] [lindex $own 1] [expr {[lindex $own 2] + $dx}] [lindex $own 3]]
+          if {[tcl::mathfunc::min {*}[lmap box $others {box_gap $moved_box $box}]] < $separation} continue
+          if {[near_strap [shifted $ranges [expr {$x + $dx}]]] || ![legal_place $inst [expr {$x + $dx}] $y]} continue
+          set found [expr {$x + $dx}]
+          break
+        }
+      }
+      if {$found eq ""} {
+        lappend crowded "[$inst getName] on $name"
+        continue
+      }
+      $inst setPlacementStatus PLACED
+      $inst setLocation $found $y
+      $inst setPlacementStatus FIRM
+      set box [$inst getBBox]
+      add_fixed [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      incr separated
+    }
+  }
+  puts "clock pin separation: moved $separated clock gates, [llength $crowded] found no clear place"
+  foreach line $crowded {
+    puts "clock pin separation: no clear place within 120 sites for $line"
+  }
+}

@@ -19,13 +19,17 @@ GRADE_UTILIZATION_PCT = 48
 GRADE_SPARE_CLUSTERS = 10 5
 GRADE_SPARE_PATTERN = spare_*
 
+# Clock gate of the row transform, whose registers the routed tree reached
+# 15 ps before the mean of the others (runs/clock_skew_1g2.rst)
+GRADE_LATE_GATES = u_dct_row.u_gate.u_icg:15
+
 # The release's targets, run on the grade's sources, constraints and folder
 GRADE_MAKE = $(MAKE) FLOW_BUILD=$(GRADE_FLOW) DESIGN_JSON=$(GRADE_DESIGN) \
   FUNC_SDC=constraints/mezz_enc_1g2_func.sdc FLOW_SDC=constraints/mezz_enc_1g2_flow.sdc \
   SYNTH_MAP_DONT_USE="$(GRADE_SYNTH_DONT_USE)" SCAN_MAX_LENGTH=750 UTILIZATION_PCT=$(GRADE_UTILIZATION_PCT) \
   SPARE_CLUSTERS="$(GRADE_SPARE_CLUSTERS)" SPARE_PATTERN="$(GRADE_SPARE_PATTERN)" \
   PLACED_PICTURE=doc/figures/placed_1g2.png ROUTED_PICTURE=doc/figures/routed_1g2.png \
-  EARLY_CONFIG=$(GRADE_CONFIG)
+  STACK_ECO_JUNCTIONS=1 CLOCK_PIN_SEPARATION=0.5 CTS_LATE_GATES="$(GRADE_LATE_GATES)" EARLY_CONFIG=$(GRADE_CONFIG)
 
 GRADE_MAKE_CHECKS = $(GRADE_MAKE) CHECKS_BUILD=$(GRADE_CHECKS) HANDOFF=$(GRADE_HANDOFF) ABSTRACT_BUILD=$(GRADE_FLOW)/abstract \
   MODEL_BUILD=$(GRADE_FLOW)/models MODEL_CORE_PERIOD=833 MODEL_SIGNOFF_TIMING=$(GRADE_SIGNOFF)/timing/func RULE_REPORT=$(GRADE_FLOW)/rule_check.txt

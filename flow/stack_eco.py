@@ -14,7 +14,10 @@ A move is made only where nothing else lies on the new M5 track along the
 riser, no supply strap is near, and the M6 track is free along the
 stretch. The router's own checker judges the result in the next step.
 
-usage: stack_eco.py ROUTED_DEF UPPER_NETS OUT_DEF REPORT [SKIP_NETS]
+usage: stack_eco.py [--junctions] ROUTED_DEF UPPER_NETS OUT_DEF REPORT [SKIP_NETS]
+
+With --junctions a riser may also stand where two M6 wires of the net meet
+end to end, if the new track lies under them.
 """
 import re
 import sys
@@ -107,12 +110,14 @@ def special_boxes(text, layer):
 
 
 def main():
-    if len(sys.argv) not in (5, 6):
+    arguments = [a for a in sys.argv[1:] if a != "--junctions"]
+    junctions = "--junctions" in sys.argv[1:]
+    if len(arguments) not in (4, 5):
         sys.exit(__doc__)
-    def_path, upper_path, out_path, report_path = sys.argv[1:5]
+    def_path, upper_path, out_path, report_path = arguments[:4]
     skip = set()
-    if len(sys.argv) == 6:
-        with open(sys.argv[5]) as handle:
+    if len(arguments) == 5:
+        with open(arguments[4]) as handle:
             skip = {line.strip() for line in handle if line.strip()}
     with open(def_path) as handle:
         text = handle.read()
@@ -180,11 +185,17 @@ def main():
                        and (min(i[3], i[5]) <= max(ya, yc) and max(i[3], i[5]) >= min(ya, yc))]
             top = [i for i in items if i[0] == "via" and i[4] == "VIA56" and i[2] == xb and i[3] == yc]
             bars = [i for i in items if i[0] == "seg" and i[1] == "M6" and i[3] == yc and min(i[2], i[4]) <= xb <= max(i[2], i[4])]
-            if others5 or len(top) != 1 or len(bars) != 1:
+            # Two M6 wires that meet end to end at the riser's top act as one
+            joined = None
+            if junctions and len(bars) == 2 and bars[0][3] == bars[1][3]:
+                spans = sorted((min(b[2], b[4]), max(b[2], b[4])) for b in bars)
+                if spans[0][1] == xb and spans[1][0] == xb:
+                    joined = (spans[0][0], spans[1][1])
+            if others5 or len(top) != 1 or (len(bars) != 1 and joined is None):
                 kept.append(f"{place}: riser is not a single M5 segment under one M6 wire")
                 continue
             bar = bars[0]
-            at_top = [i for i in items if i is not bar and i is not top[0] and i[1] in ("M6", "M5")
+            at_top = [i for i in items if i not in bars and i is not top[0] and i[1] in ("M6", "M5")
                       and ((i[0] != "seg" and i[2] == xb and i[3] == yc and i[1] == "M6")
                            or (i[0] == "seg" and i[1] == "M6" and i[3] == yc and xb in (i[2], i[4])))]
             if at_top:
@@ -198,13 +209,16 @@ def main():
             if abs(track - xa) > M5_PITCH:
                 kept.append(f"{place}: no track within one pitch")
                 continue
+            if joined is not None and not joined[0] <= track <= joined[1]:
+                kept.append(f"{place}: the joined M6 wires end before the track")
+                continue
             low, high = min(ya, yc) - SAME_TRACK_KEEPOUT, max(ya, yc) + SAME_TRACK_KEEPOUT
             busy = [n for (y1, y2, n) in m5_by_x.get(track, []) if y2 >= low and y1 <= high]
             near_strap = [b for b in straps5 if b[0] - STRAP_KEEPOUT <= track <= b[2] + STRAP_KEEPOUT and b[3] >= low and b[1] <= high]
             if busy or near_strap:
                 kept.append(f"{place}: M5 track {track / 1000:.3f} um taken ({', '.join(busy[:2]) or 'supply'})")
                 continue
-            left, right = min(bar[2], bar[4]), max(bar[2], bar[4])
+            left, right = (joined if joined is not None else (min(bar[2], bar[4]), max(bar[2], bar[4])))
             new_left, new_right = min(left, track), max(right, track)
             if xb == left and track > xb:
                 new_left = track if track < right else left
@@ -216,7 +230,7 @@ def main():
                 continue
             m6_busy = [n for (x1, x2, n) in m6_by_y.get(yc, []) if n != name and x2 >= new_left - M6_KEEPOUT and x1 <= new_right + M6_KEEPOUT]
             m6_strap = [b for b in straps6 if b[1] - M6_KEEPOUT <= yc <= b[3] + M6_KEEPOUT and b[2] >= new_left - M6_KEEPOUT and b[0] <= new_right + M6_KEEPOUT]
-            if m6_busy or m6_strap:
+            if joined is None and (m6_busy or m6_strap):
                 kept.append(f"{place}: M6 track {yc / 1000:.3f} um taken near the stretch")
                 continue
 
@@ -240,10 +254,12 @@ def main():
             item[2] = track
             riser[2] = riser[4] = track
             top[0][2] = track
-            if bar[2] <= bar[4]:
-                bar[2], bar[4] = new_left, new_right
-            else:
-                bar[2], bar[4] = new_right, new_left
+            # Joined wires already cover the new track and keep their ends
+            if joined is None:
+                if bar[2] <= bar[4]:
+                    bar[2], bar[4] = new_left, new_right
+                else:
+                    bar[2], bar[4] = new_right, new_left
             for patch in items:
                 if patch[0] == "rect" and patch[1] == "M5" and patch[2] == xb and patch[3] in (ya, yc):
                     patch[2] = track
