@@ -131,7 +131,7 @@ grade-model-check:
 	$(GRADE_MAKE_CHECKS) model-check model-check-bad
 
 # Unit tests of the added stages against release 1.1, each with its bad copy
-GRADE_UNITS = dct lane pass2 search
+GRADE_UNITS = dct lane pass2 search reset_sync
 
 .PHONY: grade-unit-tests
 grade-unit-tests: $(ECO_DESIGN)

@@ -288,3 +288,43 @@ bad inputs were scratch copies and are not kept in the repository.
 The bench's runs reach at most 9 slices between core resets, so bits 4 to 15
 of the count never read 1 in the bench and the wrap at 65,536 is only seen in
 ``make count-sync``.
+
+Release 2.0: the grade
+----------------------
+
+With the corrected bench (``runs/bench_latency.rst``), ``make grade-function``
+ran ``signoff run signoff/mezz_enc_1g2.toml --only
+lock,design,bench,coverage,mutants`` on the grade's RTL with the default
+draw. Every run passed, coverage was 100% of lines (1,166) and branches
+(373), and the mutants were caught at 96.7% (29 of 30) and 95% in control
+logic (19 of 20), with 3 proved equivalent and one set aside by rule. The
+draw stays as the sign-off makes it. Two survived.
+
+``u_bus_reset_sync.test_mode`` stuck at 0 in ``!test_mode``
+    The bypass cell then computes ``test_mode & hresetn | stages[1]`` in
+    place of ``test_mode & hresetn | !test_mode & stages[1]``. The two differ
+    only while ``test_mode`` is 1, ``hresetn`` is 0 and ``stages[1]`` is 1.
+    The stages are cleared by ``hresetn`` itself, and the clear of a flop
+    acts for as long as its input is low, so that state cannot be reached,
+    and no test at the ports can tell the two apart. In simulation the state
+    appears only before the first ``hclk`` edge of a run that starts with
+    ``hresetn`` already low, because the clear there sees no falling edge; a
+    run of 200,000 random steps of ``hresetn`` and ``test_mode`` on both
+    copies side by side found no other difference. A test built on that
+    start would check the simulator, not the design, so none was written.
+    ``tests/grade/reset_sync/run.sh`` proves the equivalence instead: it
+    adds a second bypass cell with B1 tied to 1 to a copy of the RTL, beside
+    the original on the same stages, models the clear as level-sensitive and
+    proves both outputs equal in every state by induction. Its ``bad`` copy,
+    with B1 tied to 0, gives a counterexample. Both run in ``make
+    grade-unit-tests``.
+
+``u_dct_col.read_bank`` inverted
+    Every slice is then written to the other coefficient bank and read back
+    from that bank, including the first slice after a core reset, so every
+    word at the ports and its timing are unchanged. The mutant is equivalent
+    at the ports. The grade's unit test of the transform chain
+    (``tests/grade/dct/run.sh``) compares the bank bit beside every
+    coefficient with release 1.1's, and a copy of the grade's RTL with
+    ``fold_bank <= !read_bank`` fails it with 132,855 differences (run in
+    this release's session, ``build/mut_read_bank``).
