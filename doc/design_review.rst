@@ -437,3 +437,71 @@ estimate), the SLVT cap, CI's time on 15 cores, the crossing bound of the
 slice count, ``NUM_CAND`` (3 for the grade), a commit or slice that arrives
 while the added stages hold the last one, and the first cycle after each
 reset. Each is measured in the grade's run record where a run can show it.
+
+Release 2.0 sign-off
+--------------------
+
+The grade's first release run was signed off at every level but its own.
+Its records and logs were read again after it, and gave S1 to S6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The bench stamped time through an integer cast of ``$realtime``, which
+       the simulator gives in whole nanoseconds there. At 0.833 ns a read
+       124 ps after a core reset's release got the release's stamp, and
+       ``reset_core`` failed on release 1.1's unchanged RTL.
+     - high
+     - Stamps are ``$time`` from a package whose unit is 1 ps.
+     - ``tests/grade/latency/stamp.sh`` (124 ps apart, and its copy with the
+       old expression fails), the latency probe at 16 latencies, release 1.1
+       at 1.0 and 0.833 ns, ``test=reset_core`` in every sign-off
+   * - S2
+     - The reads across a slice end waited for a free bus behind the
+       workload's own reads, so they began after the count had changed at
+       latencies 258 to 268.
+     - high
+     - The bench claims the bus while 48 words are left and starts the reads
+       at 16, and counts a slice end whose first read cannot start in time
+       as passed over. ``workload`` reads across all six slice ends.
+     - the latency probe, the count faults of ``tests/grade/latency/bad.sh``
+       (10 cycles late and 12 early fail), ``test=workload``
+   * - S3
+     - Rule 5(a) failed with five shapes in the logs of the grade's first
+       sign-off and of its release run, and was missed when those logs were
+       read. Two were M4 jogs at risers under joined M6 wires, one an M3
+       link from a buffer to the clock gate below it.
+     - medium
+     - The via stack ECO moves risers under joined M6 wires, and clock
+       gates keep 0.5 um from the pins of a clock net that feeds buffers.
+       The release run's exit status is read and quoted in its record.
+     - ``make rule-check`` in ``make signoff`` (0 shapes), the rule record
+       ``runs/rule_5a_1g2.rst``
+   * - S4
+     - ``core_clk`` skew was 33.3 ps against the grade's 30 ps, because the
+       row transform's gated branch reached its registers 15 ps before the
+       mean once routed.
+     - medium
+     - A buffer ahead of that gate's clock pin, sized for 15 ps. A second
+       attempt, upsizing loaded BUFx4 leaves, was measured and not taken.
+     - the sign-off's clocks check, the skew record
+       ``runs/clock_skew_1g2.rst``
+   * - S5
+     - The release run's clone had no lock folder beside it, so the lock
+       check reported N/A in all three sign-offs.
+     - medium
+     - The release run's clone lies beside the checkout.
+     - the lock check of each sign-off in the release run
+   * - S6
+     - The grade's power and IR drop came from ``test=budget_max`` while the
+       workload run failed.
+     - low
+     - Power takes the workload run's activity, as release 1.1's does.
+     - the sign-off's power and ir checks in the release run

@@ -78,11 +78,3 @@ reason = "software can change the programmed set only while no commit is pending
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "NONSEQ and SEQ transfers are handled alike, so only htrans[1] decides whether a transfer starts"
-
-# Activity for power
-# The workload run fails on the locked bench's own timing at the grade's
-# latency (runs/bench_latency.rst), so power takes the activity of budget_max,
-# whose slices also arrive at one sample a cycle, with the largest budget and
-# so the most output words.
-[power]
-workload = "test=budget_max"
