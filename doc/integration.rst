@@ -43,7 +43,7 @@ Release 2.0 (``mezz_enc_1g2``) is release 1.1's function with ``core_clk`` at
 outline, every pin's shape, layer and position, the pin order, the macro
 places and the LEF abstract's pins and obstructions, reserved tracks
 included, are release 1.1's (``make grade-abstract-compare`` compares the two
-abstracts). Note that the grade is not signed off: see the README.
+abstracts). The grade is signed off at commit ``baf411f`` (see the README).
 
 What differs for you:
 
@@ -64,9 +64,12 @@ What differs for you:
   for small metal-only changes on ``core_clk``. No spare flop is on
   ``hclk``, so a change like release 1.1's, which needed 65 ``hclk`` flops,
   needs more than the spares.
-* ``rule_check.txt`` of the grade reports five clock-wire shapes below M5
-  (rule 5(a), 0.57 um on three clock nets), which stay open. Rules 5(b) and
-  5(c) are met, so the reserved tracks are free.
+* ``rule_check.txt`` of the grade reports no shape for rules 5(a), 5(b)
+  and 5(c), so the reserved tracks are free.
+* The clock tree has a delay buffer ahead of the row transform's clock gate
+  (``u_dct_row_u_gate_u_icg_clock_delay``), which sets that gate's registers
+  into the spread of the others. It is held against repair and must not be
+  removed in an ECO.
 * The latency from a slice's last sample to its first word is 258 cycles
   (release 1.1: 236), within the 400 of the specification. Every other cycle
   relation at the ports is release 1.1's.
@@ -76,18 +79,13 @@ The grade's figures, from its release run (``runs/release_2_0.rst``):
 =====================================  ==========================================
 Figure                                 Value
 =====================================  ==========================================
-Power at TT, ``test=budget_max``       99.7 mW, of it 87.3 mW in the SRAM macros
+Power at TT, ``test=workload``         107.3 mW, of it 87.3 mW in the SRAM macros
                                        (estimate, at 14.4 and 4.8 mW each)
-Supply current, ``VDD`` and ``VSS``    142 mA each at 0.7 V
-Block's own static drop                2.65% (18.6 mV)
+Supply current, ``VDD`` and ``VSS``    153 mA each at 0.7 V
+Block's own static drop                2.66% (18.6 mV)
 ``core_clk`` insertion, SS / TT / FF   272 / 204 / 167 ps
-``hclk`` insertion, SS / TT / FF       150 / 112 / 91 ps
+``hclk`` insertion, SS / TT / FF       150 / 112 / 92 ps
 =====================================  ==========================================
-
-The power comes from the activity of ``test=budget_max``, because the
-``workload`` run fails on the bench's own timing at the grade's latency. Its
-slices arrive at one sample a cycle as the workload's do, with the largest
-budget.
 
 Port slack of the grade, worst over each group, from the block's own timing
 in the model check of the release run (setup at SS, hold at FF):
@@ -96,13 +94,13 @@ in the model check of the release run (setup at SS, hold at FF):
 Ports                                  Clock     Budget      Setup slack  Hold slack
                                                  (max, ns)   SS (ps)      FF (ps)
 =====================================  ========  ==========  ===========  ==========
-``pix_valid``, ``pix_sof``,            core_clk  0.40 in     +170.7       +21.9
+``pix_valid``, ``pix_sof``,            core_clk  0.40 in     +156.6       +21.3
 ``pix_data``
-``bs_valid``, ``bs_first``,            core_clk  0.45 out    +135.6       +44.3
+``bs_valid``, ``bs_first``,            core_clk  0.45 out    +138.1       +48.5
 ``bs_last``, ``bs_data``
-``frame_sync``                         core_clk  0.50 out    +114.4       +54.2
-AHB inputs                             hclk      1.2 in      +626.3       +17.4
-``hreadyout``, ``hresp``, ``hrdata``   hclk      1.2 out     +483.0       +54.1
+``frame_sync``                         core_clk  0.50 out    +100.4       +54.3
+AHB inputs                             hclk      1.2 in      +626.3       +18.0
+``hreadyout``, ``hresp``, ``hrdata``   hclk      1.2 out     +358.3       +61.8
 =====================================  ========  ==========  ===========  ==========
 
 The grade's timing models were checked against its routed block as release

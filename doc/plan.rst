@@ -928,6 +928,15 @@ repair, because synthesis spends all slack on area and placement moves each
 path by about 12 ps either way. Sign-off reads the functional constraints,
 without that margin.
 
+The tree keeps release 1.0's bound of 30 ps. Once routed, the registers
+behind the row transform's clock gate, with one level of buffers below it,
+arrive about 15 ps before the mean of the others, so the gate's clock pin
+hangs on a buffer sized for that delay in the tree stage
+(``CTS_LATE_GATES``). Clock gates keep 0.5 um from the other pins of a clock
+net that also feeds buffers (``CLOCK_PIN_SEPARATION``), and the via stack
+ECO also moves risers where two M6 wires meet (``STACK_ECO_JUNCTIONS``), so
+that no clock wire of the upper tree stays below M5.
+
 The power at 1.2 GHz is about 1.2 times release 1.1's 86 mW, and the macro
 estimates scale with the clock to 14.4 and 4.8 mW. With the same grid, the
 static drop grows from 2.22% to about 2.7%, within the 3% limit.

@@ -81,7 +81,9 @@ Both attempts meet the target with setup and hold met. In the sign-off's
 timing attempt 2 moved the bank staging registers earlier, but the latest
 register of both layouts is a spare flop of cluster ``c5r2`` on its own
 leaf, which the upsizing does not reach, and the earliest moved 1 ps earlier.
-The release layout takes attempt 1, whose skew is the lower. Attempt 2's
+The release layout takes attempt 1, whose skew is the lower. The release
+run (``runs/release_2_0.rst``) rebuilt it byte for byte and measured the
+same 25.8 ps. Attempt 2's
 setting stays in the flow at its default of 0.
 
 What limits the skew now: the spare flops of the clusters farthest from the

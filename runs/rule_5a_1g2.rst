@@ -76,7 +76,9 @@ Every other upper net      0               0                   0
 =========================  ==============  ==================  ==========
 
 With the tree rebuilt, the router placed no jog that the stack ECO had to
-move, and the ECO kept two risers as before (neither a fault).
+move, and the ECO kept two risers as before (neither a fault). The release
+run (``runs/release_2_0.rst``) rebuilt the same layout byte for byte from a
+fresh clone, and its rule check gave 0 shapes on 138 wired upper clock nets.
 
 Release 1.0 was rebuilt from its clock tree stage with the changed scripts
 and their default settings, in a scratch folder on 8 threads. Its routed DEF

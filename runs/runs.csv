@@ -32,4 +32,7 @@ grade_place_lvt,release_2_0.rst,3,18,detailed placement (LVT only),-47.5,-2048.6
 grade_route_first,release_2_0.rst,3,18,final,-63.7,-63.7,12.5,,0,,
 grade_route_reset_bound,release_2_0.rst,3,18,final,35.8,0.0,11.8,,0,24024,61306
 grade_skew_bound_20,release_2_0.rst,3,18,final,7.2,0.0,12.1,,0,,
-release_2_0,release_2_0.rst,3,18,final (GDS),35.8,0.0,11.8,,0,24024,61306
+release_2_0_first_build,release_2_0.rst,3,18,final (GDS),35.8,0.0,11.8,,0,24024,61306
+grade_skew_late_gate,clock_skew_1g2.rst,3,18,final,38.2,0.0,12.0,,0,24050,61675
+grade_skew_leaf_upsize,clock_skew_1g2.rst,3,18,final,40.9,0.0,12.0,,0,,
+release_2_0,release_2_0.rst,3,18,final (GDS),38.2,0.0,12.0,,0,24050,61675

@@ -24,21 +24,23 @@ mezz_enc-eco1,exceptions,14
 mezz_enc-eco1,hold_slack_ns,0.008472
 mezz_enc-eco1,max_delays_ns,11
 mezz_enc-eco1,period_ns,1
-mezz_enc-eco1,power_mw,86.2214
+mezz_enc-eco1,power_mw,86.221
 mezz_enc-eco1,setup_slack_ns,0.020095
 mezz_enc-eco1,synth_cells,43425
 mezz_enc-eco1,timed_endpoints,46841
 mezz_enc-eco1,wire_length_um,321200
-mezz_enc_1g2,cell_area_um2,9740.17
+mezz_enc_1g2,bench_cycles_per_slice,8192
+mezz_enc_1g2,bench_latency_cycles,258
+mezz_enc_1g2,cell_area_um2,9765.3
 mezz_enc_1g2,core_area_um2,45722.9
 mezz_enc_1g2,die_area_um2,47701.1
 mezz_enc_1g2,excepted_endpoints,7422
 mezz_enc_1g2,exceptions,14
-mezz_enc_1g2,hold_slack_ns,0.0118
+mezz_enc_1g2,hold_slack_ns,0.011965
 mezz_enc_1g2,max_delays_ns,10.833
 mezz_enc_1g2,period_ns,0.833
-mezz_enc_1g2,power_mw,99.712
-mezz_enc_1g2,setup_slack_ns,0.035845
+mezz_enc_1g2,power_mw,107.344
+mezz_enc_1g2,setup_slack_ns,0.038186
 mezz_enc_1g2,synth_cells,49482
 mezz_enc_1g2,timed_endpoints,55271
-mezz_enc_1g2,wire_length_um,365099
+mezz_enc_1g2,wire_length_um,365139
