@@ -67,10 +67,43 @@ word.
 Frame sync
 ~~~~~~~~~~
 
-``frame_sync`` is 1 for exactly one cycle for every accepted ``pix_sof``
-sample. If the edge that samples the ``pix_sof`` sample is edge ``E``,
-``frame_sync`` is set by edge ``E+1`` and cleared by edge ``E+2``, so a
-receiver samples it at 1 at edge ``E+2`` only.
+Releases 1.0 to 2.0: ``frame_sync`` is 1 for exactly one cycle for every
+accepted ``pix_sof`` sample. If the edge that samples the ``pix_sof`` sample
+is edge ``E``, ``frame_sync`` is set by edge ``E+1`` and cleared by edge
+``E+2``, so a receiver samples it at 1 at edge ``E+2`` only.
+
+Release 2.1: ``frame_sync`` is held for two cycles. For an accepted
+``pix_sof`` sampled at edge ``E``, ``frame_sync`` is set by edge ``E+1`` and
+cleared by edge ``E+3``, so a receiver samples it at 1 at edges ``E+2`` and
+``E+3``. In general, outside a reset, a receiver samples ``frame_sync`` at 1
+at edge ``N`` exactly when an accepted ``pix_sof`` was sampled at edge
+``N-2`` or ``N-3``. The block's internal frame start stays one cycle long, so
+for the same input every bitstream word is release 2.0's.
+
+A receiver clocked at half the core rate, in phase with ``core_clk`` (each of
+its rising edges is a rising edge of ``core_clk``), samples every pulse of
+two cycles once, whichever phase it has. It counts one pulse for each frame
+start when accepted ``pix_sof`` samples are 4 or more cycles apart. Frame
+starts fewer than 4 cycles apart give pulses that join, or that are parted
+by a single 0 that only one phase sees, so a half-rate receiver cannot tell
+them apart. The samples at 1 for two accepted ``pix_sof`` samples at ``E``
+and ``E+g``:
+
+===  ==========================================  =============================
+Gap  Edges that sample ``frame_sync`` at 1       Pulses seen at full rate
+===  ==========================================  =============================
+1    ``E+2`` to ``E+4``                          one, three cycles long
+2    ``E+2`` to ``E+5``                          one, four cycles long
+3    ``E+2``, ``E+3``, ``E+5``, ``E+6``          two, parted by one 0 at ``E+4``
+4    ``E+2``, ``E+3``, ``E+6``, ``E+7``          two, parted by 0 at ``E+4``
+                                                 and ``E+5``
+===  ==========================================  =============================
+
+At a gap of 3 a half-rate receiver whose edges fall on ``E+2``, ``E+4`` and
+``E+6`` sees two pulses, and one whose edges fall on ``E+3``, ``E+5`` and
+``E+7`` sees one. The pulse is launched from a register on ``core_clk``, as
+before, and its output budget is unchanged. The reset rule for ``frame_sync``
+is in the reset section below.
 
 AHB-Lite slave
 ~~~~~~~~~~~~~~
@@ -141,7 +174,8 @@ The reset values of STATUS bits 1 and 2 are those shown while ``hresetn`` is
 The revision in ``ID`` bits 7:0 is 1 in release 1.0 and 2 in release 1.1.
 Release 2.0, the 1.2 GHz grade, has release 1.1's register map and reads 2
 too. A chip holds one grade or the other, so software needs no way to tell
-them apart.
+them apart. Release 2.1, the grade with the two-cycle ``frame_sync``, reads
+3. Everything else in its register map is release 2.0's.
 
 Writing 1 to ``TRUNCATED`` or ``DROPPED`` clears it. The clear crosses to the
 core, so the bit reads 0 within eight ``hclk`` and four ``core_clk`` cycles.
@@ -189,7 +223,20 @@ their reset values from the third edge on, samples at the first two edges are
 taken as before the reset, words may leave up to the third edge, and
 ``bs_valid`` and ``frame_sync`` are 0 from the fourth. A ``pix_sof`` sampled
 at the second edge therefore gets no ``frame_sync``, because the third edge
-clears the pulse before a receiver can sample it. The core's registers
+clears the pulse before a receiver can sample it. In release 2.1 the third
+edge ends any ``frame_sync`` pulse. Counting the edges that sample
+``core_rst_n`` at 0 as R1, R2 and R3, and the edge before R1 as R0:
+
+==========================  ============================================
+``pix_sof`` sampled at      Edges that sample ``frame_sync`` at 1
+==========================  ============================================
+R0                          R2 and R3 (two)
+R1                          R3 (one)
+R2                          none
+==========================  ============================================
+
+A ``pix_sof`` sampled at R3 or later, while the reset lasts, is discarded,
+as are the samples at ``E0`` and ``E0+1`` after it. The core's registers
 reset synchronously, and their clock gates open from the synchronizer's last
 flop, never from ``core_rst_n`` itself. The ``hresetn`` synchronizer asserts
 at once and releases on ``hclk``; the fabric releases ``hresetn`` on ``hclk``.
