@@ -10,6 +10,7 @@ include tb/bench.mk
 include flow/eco.mk
 include tests/count_sync/count_sync.mk
 include flow/grade.mk
+include flow/grade_eco.mk
 
 SIGNOFF_CONFIG = signoff/mezz_enc.toml
 
@@ -25,17 +26,19 @@ cases:
 	python3 model/make_cases.py
 
 # Sign-off of the benches
-# The RTL and benches of release 1.0 and the ECO are frozen, so CI runs their
-# benches alone. The grade's RTL gets coverage and mutants too. The three run
-# side by side.
-signoff-function: $(ECO_DESIGN)
+# The RTL and benches of release 1.0, the ECO and release 2.1 are frozen or
+# patched, so CI runs their benches alone. The grade's RTL gets coverage and
+# mutants too. The four run side by side.
+signoff-function: $(ECO_DESIGN) $(GRADE_ECO_DESIGN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function > build/signoff_function.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_function > build/signoff_eco_function.log 2>&1 & eco=$$!; \
+	signoff run $(GRADE_ECO_CONFIG) --only lock,design,bench --out build/signoff_1g2_eco_bench > build/signoff_1g2_eco_bench.log 2>&1 & grade_eco=$$!; \
 	$(MAKE) grade-function || status=1; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
-	cat build/signoff_function.log build/signoff_eco_function.log; \
+	wait $$grade_eco || status=1; \
+	cat build/signoff_function.log build/signoff_eco_function.log build/signoff_1g2_eco_bench.log; \
 	exit $$status
 
 # The grade's flow through placement with its checks
@@ -57,7 +60,7 @@ ci: model-test count-sync count-sync-bad grade-unit-tests
 	cat build/ci_flows.log; \
 	exit $$status
 
-# Whole sign-off of release 1.0's routed block, the release 1.1 ECO and the 1.2 GHz grade, with the project's own checks
+# Whole sign-off of release 1.0's routed block, the release 1.1 ECO, the 1.2 GHz grade and its release 2.1 change, with the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: final
@@ -75,11 +78,12 @@ signoff: final
 	$(MAKE) gate-figures gate-figures-bad || status=1; \
 	$(MAKE) model-check model-check-bad HANDOFF=$(RELEASE_HANDOFF) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
-	$(MAKE) release-checksums release-checksums-bad || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) release-checksums release-checksums-bad || status=1; \
+	$(MAKE) grade-eco-signoff || status=1; \
 	exit $$status
 
-# Routed DEF and final netlists of release 1.0 and the ECO against their recorded sums
+# Routed DEF and final netlists of releases 1.0, 1.1 and 2.0 against their recorded sums
 RELEASE_CHECKSUMS = signoff/release_checksums.sha256
 
 .PHONY: release-checksums release-checksums-bad
