@@ -940,3 +940,92 @@ that no clock wire of the upper tree stays below M5.
 The power at 1.2 GHz is about 1.2 times release 1.1's 86 mW, and the macro
 estimates scale with the clock to 14.4 and 4.8 mW. With the same grid, the
 static drop grows from 2.22% to about 2.7%, within the 3% limit.
+
+Release 2.1: metal-only change
+------------------------------
+
+Release 2.1 holds ``frame_sync`` for two cycles and reads revision 3 in
+``ID``, as *Mezzanine encoder interface* defines them. It is made on
+release 2.0's routed database with three of the grade's spare cells, so only
+metal and via shapes on M1 to M7 change. No cell is added, removed, moved,
+resized or swapped, fill and tie cells included, and M8, M9, the power grid,
+the pins and the clock tree stay as they are. The RTL change is
+``eco/rtl_2_1.patch`` on a copy of ``rtl_1g2/``, and the netlist change is
+``eco/change_2_1.txt``, one connection a line.
+
+Logic
+~~~~~
+
+The pixel input gains a hold register that drives the port. Its next state
+is ``rst_n AND (start OR frame_sync)``, where ``start`` is an accepted
+``pix_sof`` and ``frame_sync`` is the one-cycle register of release 2.0,
+which stays the internal frame start. The register is 1 after the edges
+``E+1`` and ``E+2`` and is cleared with the rest of the core by the third
+reset edge.
+
+The spare flop has only an inverted output, so it holds the complement. Its
+D input takes ``NOT(rst_n AND (start OR frame_sync))`` from a spare OAI21,
+whose inputs are the nets that already carry ``start``, ``frame_sync`` and
+the core reset into the old register's D input (``net688``, ``net11749`` and
+``net5550``). QN then drives the port buffer of ``frame_sync`` directly.
+The sign-off's equivalence proof matches the inverted register to the RTL's.
+
+The read data of ``ID`` is a constant, so the only change for revision 3 is
+bit 0, which must be 1 in an ``ID`` read. Synthesis made ``hrdata[0]`` the
+complement of ``_014869_`` through an inverter, and ``net11883`` is 0 exactly
+when the ``ID`` phase decides the read data. A spare NAND2 of the two
+replaces the inverter at the port buffer, and the inverter is left without a
+load.
+
+Spare cells
+~~~~~~~~~~~
+
+Each spare is the one nearest to the pins of the nets it joins. The hold
+flop sits beside the port buffer, since its output path has the least slack.
+
+==================  =======  ========================================  ==================================
+Spare               Cluster  Role                                      Loads (distance)
+==================  =======  ========================================  ==================================
+``oai21_0``         c1r2     next state of the hold register           hold flop D (89.4 um)
+``flop_0``          c2r4     hold register                             ``frame_sync`` port buffer
+                                                                       (11.0 um), next flop's SI (3.4 um)
+``nand2_0``         c9r4     ``hrdata[0]`` with ``ID`` bit 0           ``hrdata[0]`` port buffer (24.1 um)
+==================  =======  ========================================  ==================================
+
+Of the 504 spares 501 are left, 83 of them flops, and each of the three
+clusters keeps its other eleven. ``make grade-eco-spare-usage`` lists them.
+
+Scan
+~~~~
+
+The hold flop joins chain 5, the nearest, by wiring alone, which takes it
+from 744 to 745 flops. The spare's clock leaf reaches it about 32 ps after
+the gated leaves of the lane flops around it at FF. Between the two nearest
+lane flops its scan input had 3.8 ps of hold, so it takes its input behind
+the hold buffer of a hop 6 um away, at position 287, and keeps 16 ps.
+``flow/chain_insert.py`` writes the chain view of release 2.1 from the
+change list, and the scan and spare checks take the list too.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The output budget of ``frame_sync`` is 0.50 ns outside the block, so the
+path inside has 833 - 500 - 30 = 303 ps from the mean clock arrival at the
+registers. At SS the spare flop's clock arrives at 296 ps and the
+constraints' reference, a register's clock pin, at 246 ps. Its clock-to-QN
+(73 ps) and the port buffer (44 ps) leave 144 ps of setup slack, 45 ps more
+than release 2.0's path through an inverter and a buffer. Hold at the port is 33.7 ps at FF. The D input has
+344 ps of setup slack at SS and 62 ps of hold at FF. ``hrdata[0]`` keeps
+451 ps of setup slack at SS.
+
+Flow
+~~~~
+
+``make grade-eco-final`` (``flow/grade_eco.mk``) rebuilds release 2.0 from
+its scripts and then runs two stages on its routed database. The first
+applies the change list and checks that every cell, master, place and
+orientation stays. The second removes the wires of the 13 nets that the list
+touches, routes them within incremental global routing, and then puts the
+start wiring back on every other net that the router moved while making way,
+after which the rule check must find the block clean. The grade's final
+stage then writes the database, netlist, parasitics, timing and GDS.

@@ -23,15 +23,17 @@ if {[info exists ::env(TIMING_TRACE)] && [file exists $::env(TIMING_TRACE)]} {
   set traced [open $out.traced w]
   foreach name [split [read $trace] "\n"] {
     if {$name eq ""} continue
-    set pins [get_pins -quiet $name]
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set pins [get_pins -quiet $pattern]
     if {![llength $pins]} {
-      set pins [get_ports -quiet $name]
+      set pins [get_ports -quiet $pattern]
     }
     if {![llength $pins]} {
       puts $traced "endpoint $name is not in this layout"
       continue
     }
-    puts $traced [with_output_to_variable path {report_checks -path_delay min -to $pins -format full_clock_expanded -digits 1}]
+    with_output_to_variable text {report_checks -path_delay min -to $pins -format full_clock_expanded -digits 1}
+    puts $traced $text
   }
   close $trace
   close $traced

@@ -84,6 +84,7 @@ $(GRADE_ECO_FLOW)/6_scan_chains.json: $(GRADE_FLOW)/6_scan_chains.json $(GRADE_E
 grade-eco-final: grade-eco-route grade-eco-synth $(GRADE_ECO_FLOW)/6_scan_chains.json
 	$(MAKE) $(GRADE_ECO_FLOW)/10_final.odb
 	$(GRADE_ECO_MAKE) final
+	$(MAKE) doc/figures/eco_2_1_changes.png
 
 $(GRADE_ECO_FLOW)/10_final.odb: $(GRADE_ECO_FLOW)/grade_eco_2_route.odb flow/10_final.tcl flow/test_pin_setup.tcl flow/clock_layers.tcl
 	ln -sfn grade_eco_2_route.odb $(GRADE_ECO_FLOW)/9_stack_eco.odb
@@ -208,7 +209,7 @@ grade-eco-signoff: grade-eco-final $(GRADE_ECO_START_DEF)
 	$(GRADE_ECO_MAKE_CHECKS) slvt-count NETLIST=$(GRADE_ECO_FLOW)/10_final.def || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) check-routed || status=1; \
 	$(MAKE) grade-eco-spares grade-eco-spares-bad || status=1; \
-	$(MAKE) grade-eco-wiring grade-eco-wiring-bad || status=1; \
+	$(MAKE) grade-eco-wiring grade-eco-wiring-bad grade-eco-spare-usage || status=1; \
 	$(MAKE) grade-eco-timing-compare || status=1; \
 	$(MAKE) handoff-2.1 || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) abstract-trial || status=1; \
@@ -224,3 +225,14 @@ grade-eco-signoff: grade-eco-final $(GRADE_ECO_START_DEF)
 .PHONY: grade-eco-model-check
 grade-eco-model-check:
 	$(GRADE_ECO_MAKE_CHECKS) model-check model-check-bad
+
+# Spare cells used and left, and a picture of the change over the block
+.PHONY: grade-eco-spare-usage
+grade-eco-spare-usage:
+	python3 flow/spare_usage.py --spares $(GRADE_SPARE_LIST) --changes $(GRADE_ECO_CHANGES) --def $(GRADE_ECO_FLOW)/10_final.def \
+	  | tee $(GRADE_ECO_FLOW)/spare_usage.txt
+
+doc/figures/eco_2_1_changes.png: $(GRADE_ECO_FLOW)/10_final.odb flow/grade_eco_picture.py
+	python3 flow/grade_eco_picture.py --def $(GRADE_ECO_FLOW)/10_final.def --changes $(GRADE_ECO_CHANGES) \
+	  --nets $(GRADE_ECO_FLOW)/reports/grade_eco_1_nets.txt --lefs $(MACRO_LEFS) --out $(GRADE_ECO_FLOW)/eco_2_1_changes.svg
+	convert $(GRADE_ECO_FLOW)/eco_2_1_changes.svg $@
