@@ -163,7 +163,11 @@ handoff-2.1:
 grade-eco-abstract-compare:
 	@test -s $(GRADE_HANDOFF)/$(DESIGN_TOP).lef || { echo "FAIL cannot read $(GRADE_HANDOFF)/$(DESIGN_TOP).lef: make handoff-1g2 first"; exit 1; }
 	python3 flow/compare_abstracts.py $(GRADE_HANDOFF)/$(DESIGN_TOP).lef $(GRADE_ECO_HANDOFF)/$(DESIGN_TOP).lef
-	diff -q $(GRADE_HANDOFF)/$(DESIGN_TOP).lef $(GRADE_ECO_HANDOFF)/$(DESIGN_TOP).lef && echo "PASS the abstracts are the same file"
+	mkdir -p $(GRADE_ECO_FLOW)/checks
+	grep -v '^#' $(GRADE_HANDOFF)/$(DESIGN_TOP).lef > $(GRADE_ECO_FLOW)/checks/abstract_2_0.lef
+	grep -v '^#' $(GRADE_ECO_HANDOFF)/$(DESIGN_TOP).lef > $(GRADE_ECO_FLOW)/checks/abstract_2_1.lef
+	cmp $(GRADE_ECO_FLOW)/checks/abstract_2_0.lef $(GRADE_ECO_FLOW)/checks/abstract_2_1.lef
+	@echo "PASS the abstracts are equal line for line but for the comment that names the source database"
 
 grade-eco-abstract-compare-bad:
 	mkdir -p $(GRADE_ECO_FLOW)/checks/bad
