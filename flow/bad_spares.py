@@ -9,6 +9,7 @@ import shutil
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from change_list import ChangeListError, read_changes  # noqa: E402
 from layout_files import read_def  # noqa: E402
 
 
@@ -71,7 +72,14 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--spares", help="list of inserted spares (default: reports/spare_cells.txt beside the DEF)")
     parser.add_argument("--chains", help="also write a chain list with a spare flop in chain 0")
+    parser.add_argument("--changes", help="change list of the layout: also write bad copies of the list and of its moves")
     args = parser.parse_args()
+    changes = {"spares": {}, "chains": {}, "pins": {}}
+    if args.changes:
+        try:
+            changes = read_changes(args.changes)
+        except ChangeListError as error:
+            sys.exit(f"FAIL: {error}")
     spares_file = args.spares or os.path.join(os.path.dirname(args.def_file), "reports", "spare_cells.txt")
 
     # Read the layout and the spares
@@ -97,8 +105,9 @@ def main():
     os.makedirs(os.path.join(args.out, "reports"), exist_ok=True)
     shutil.copy(spares_file, os.path.join(args.out, "reports", "spare_cells.txt"))
 
+    # Take the victims from the unused spares
     def pick(kind):
-        names = sorted(spares[kind])
+        names = sorted(name for name in spares[kind] if name not in changes["spares"])
         return names[len(names) // 2]
 
     def write(name, layout, what):
@@ -163,6 +172,58 @@ def main():
         path = os.path.join(args.out, "spare_in_chain.json")
         json.dump(data, open(path, "w"))
         print(f"wrote {path}: {victim} at the end of chain 0")
+    if not args.changes:
+        return
+
+    # Stitch an unused spare flop in behind a used one, in the chain list and the layout
+    used_flops = sorted(changes["chains"].items())
+    if not used_flops or not args.chains:
+        sys.exit(f"FAIL: {args.changes} places no spare flop in a chain, or no chain list is given")
+    used, (index, position) = used_flops[0]
+    victim = pick("flop_1")
+    data = json.load(open(args.chains))
+    chain = next(item for item in data["chains"] if item["index"] == index)
+    if chain["flops"][position] != used:
+        sys.exit(f"FAIL: {used} is not at position {position} of chain {index} in {args.chains}")
+    chain["flops"].insert(position + 1, victim)
+    chain["length"] += 1
+    path = os.path.join(args.out, "unused_flop_in_chain.json")
+    json.dump(data, open(path, "w"))
+    print(f"wrote {path}: {victim} behind {used} in chain {index}")
+    layout = Layout(text)
+    for pin in ("SI", "SE"):
+        net = net_of[(used, "QN" if pin == "SI" else "SE")]
+        layout.remove_member(net_of[(victim, pin)], victim, pin)
+        layout.add_member(net, victim, pin)
+    write("unused_flop_stitched.def", layout, f"{victim} SI on the QN net of {used}, SE on its scan enable")
+
+    # Move the output of a used spare gate off its listed net
+    victim, pin, net = next((inst, pin, move["new"]) for (inst, pin), move in sorted(changes["pins"].items())
+                            if inst in changes["spares"] and inst not in changes["chains"]
+                            and move["old"] is None and move["new"])
+    layout = Layout(text)
+    layout.remove_member(net, victim, pin)
+    layout.add_net(f"{victim}_{pin}_moved", [(victim, pin)])
+    write("unlisted_output.def", layout, f"{victim} {pin} taken off {net} onto a net of its own")
+
+    # Change lists that must not be taken: a wrong chain place, an unreadable line, an unknown cell, a gate in a chain, a spare named twice
+    lines = open(args.changes).read().split("\n")
+
+    def write_list(name, lines, what):
+        path = os.path.join(args.out, name)
+        open(path, "w").write("\n".join(lines))
+        print(f"wrote {path}: {what}")
+
+    chain_line = next(number for number, line in enumerate(lines) if line.startswith("chain "))
+    fields = lines[chain_line].split()
+    moved = lines[:chain_line] + [f"chain {fields[1]} {fields[2]} {int(fields[3]) + 1}"] + lines[chain_line + 1:]
+    write_list("changes_wrong_position.txt", moved, f"{fields[1]} listed one place further along chain {fields[2]}")
+    write_list("changes_unreadable.txt", lines + [f"pin {victim} {pin}"], "a pin line without its nets")
+    write_list("changes_unknown_cell.txt", lines + ["spare spare_c99r99_nand2_0 a cell that is not in the layout"],
+               "a spare line for a cell that does not exist")
+    write_list("changes_gate_in_chain.txt", lines + [f"chain {victim} {fields[2]} 1"], f"a chain line for the gate {victim}")
+    spare_line = next(line for line in lines if line.startswith("spare "))
+    write_list("changes_spare_twice.txt", lines + [spare_line], f"the spare line of {spare_line.split()[1]} twice")
 
 
 if __name__ == "__main__":

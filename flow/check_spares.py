@@ -9,6 +9,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from change_list import ChangeListError, plain, read_changes  # noqa: E402
 from layout_files import ParseError, read_def, read_lef  # noqa: E402
 
 CLOCK_PORT = "core_clk"
@@ -18,6 +19,12 @@ FLOP_TIED_PINS = ("D", "SE", "SI")
 
 def fail(message):
     print(f"SPARES FAIL: {message}")
+    sys.exit(1)
+
+
+def reject_changes(message):
+    print(f"FAIL change list: {message}")
+    print("SPARES FAIL: the change list cannot be taken")
     sys.exit(1)
 
 
@@ -48,6 +55,7 @@ def main():
     parser.add_argument("--spares", help="list of inserted spares (default: reports/spare_cells.txt beside the DEF)")
     parser.add_argument("--lef", nargs="+", default=os.environ.get("FLOW_LEFS", "").split())
     parser.add_argument("--list", dest="listing", help="write every spare with its connections here")
+    parser.add_argument("--changes", help="change list of spares taken into the logic")
     args = parser.parse_args()
     if not args.pattern:
         fail("no spare pattern given (--pattern or SPARE_PATTERN)")
@@ -63,7 +71,10 @@ def main():
         chains = json.load(open(args.chains))["chains"]
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read the chain list: {error}")
-    chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    places = {}
+    for chain in chains:
+        for position, flop in enumerate(chain["flops"]):
+            places.setdefault(plain(flop), []).append((chain["index"], position))
     try:
         print(f"reading {len(args.lef)} LEF files", flush=True)
         lef = read_lef(args.lef)
@@ -72,6 +83,13 @@ def main():
     except (OSError, ParseError) as error:
         fail(str(error))
     components = design["components"]
+    changes = {"spares": {}, "chains": {}, "pins": {}}
+    if args.changes:
+        print(f"reading {args.changes}", flush=True)
+        try:
+            changes = read_changes(args.changes)
+        except ChangeListError as error:
+            reject_changes(str(error))
 
     # Index the connections
     net_of = {}
@@ -146,6 +164,56 @@ def main():
                 return None
         return f"CLK net {net} does not reach {CLOCK_PORT} within 64 levels"
 
+    # Match the change list to the inserted spares and the layout
+    by_plain = {plain(name): name for name in components}
+    for name in changes["spares"]:
+        if name not in listed:
+            reject_changes(f"{args.changes} takes {name} into the logic, but it is not in the list of inserted spares")
+    for name in changes["chains"]:
+        if not listed[name]["kind"].startswith("flop"):
+            reject_changes(f"{args.changes} places {name} ({listed[name]['master']}) in a chain, but it is no flop")
+        for pin in ("SI", "SE"):
+            if (name, pin) not in changes["pins"]:
+                reject_changes(f"{args.changes} places {name} in a chain, but its {pin} stays tied")
+    for (inst, pin), move in changes["pins"].items():
+        where = f"{args.changes} line {move['line']}"
+        if inst in listed and inst not in changes["spares"]:
+            reject_changes(f"{where} moves {inst} {pin}, but {inst} has no spare line")
+        if inst not in by_plain:
+            reject_changes(f"{where} names {inst}, which is not in the layout")
+        master = components[by_plain[inst]]["master"]
+        if pin not in lef["macros"].get(master, {}).get("pins", {}):
+            reject_changes(f"{where} names {inst} {pin}, but {master} has no pin {pin}")
+    for name in changes["spares"]:
+        for pin, info in lef["macros"].get(listed[name]["master"], {}).get("pins", {}).items():
+            if info["direction"] == "OUTPUT" and not changes["pins"].get((name, pin), {}).get("new"):
+                reject_changes(f"{args.changes} takes {name} into the logic, but gives its output {pin} no net")
+
+    # A moved pin must be on its new net, and a moved output must be the one driver of a loaded net
+    def move_faults(inst, pin, move):
+        net = net_of.get((by_plain[inst], pin))
+        if (plain(net) if net else None) != move["new"]:
+            return [f"{pin} is on {plain(net) if net else 'no net'}, listed on {move['new'] or 'no net'}"]
+        if net is None:
+            return []
+        members = design["nets"][net]
+        drivers = [member for member in members if member[0] == "PIN" or direction(*member) == "OUTPUT"]
+        loads = [member for member in members if member not in drivers]
+        if direction(by_plain[inst], pin) != "OUTPUT":
+            if len(drivers) != 1:
+                return [f"{pin} is on {plain(net)}, which has {len(drivers)} drivers"]
+            return []
+        faults = []
+        others = [member for member in drivers if member != (by_plain[inst], pin)]
+        if others:
+            faults.append(f"output {pin} shares {plain(net)} with the driver {others[0][0]} {others[0][1]}")
+        if not loads:
+            faults.append(f"output {pin} drives nothing on {plain(net)}")
+        return faults
+
+    def chain_places(found):
+        return ", ".join(f"chain {index} position {position}" for index, position in found) or "no chain"
+
     # Check every spare
     found = {name for name in components if fnmatch.fnmatchcase(name, args.pattern)}
     problems = {}
@@ -164,8 +232,11 @@ def main():
             faults.append(f"is a {comp['master']}, listed as {entry['master']}")
         if comp["x"] is None or abs(comp["x"] - entry["x"]) > 0.0005 or abs(comp["y"] - entry["y"]) > 0.0005:
             faults.append(f"lies at ({comp['x']} {comp['y']}), listed at ({entry['x']} {entry['y']})")
-        if name in chain_of:
-            faults.append(f"is in scan chain {chain_of[name]}")
+        planned = changes["chains"].get(name)
+        if planned and places.get(name) != [planned]:
+            faults.append(f"is at {chain_places(places.get(name, []))}, planned at {chain_places([planned])}")
+        elif not planned and name in places:
+            faults.append(f"is in scan chain {places[name][0][0]}")
         master = lef["macros"].get(comp["master"])
         if master is None:
             faults.append(f"has no LEF master {comp['master']}")
@@ -176,7 +247,9 @@ def main():
             if info["use"] in ("POWER", "GROUND"):
                 continue
             net = net_of.get((name, pin))
-            if kind.startswith("tie_"):
+            if (name, pin) in changes["pins"]:
+                faults.extend(move_faults(name, pin, changes["pins"][(name, pin)]))
+            elif kind.startswith("tie_"):
                 loads = [member for member in design["nets"].get(net, []) if member != (name, pin)]
                 strangers = [member for member in loads if member[0] == "PIN" or
                              not fnmatch.fnmatchcase(member[0], args.pattern) or direction(*member) != "INPUT"]
@@ -204,6 +277,13 @@ def main():
                     faults.append(f"{pin} is tied high")
         if faults:
             problems[name] = faults
+
+    # Check the moved pins of the logic
+    for (inst, pin), move in sorted(changes["pins"].items()):
+        if inst not in listed:
+            faults = move_faults(inst, pin, move)
+            if faults:
+                problems.setdefault(inst, []).extend(faults)
 
     # Report
     clusters = {}
@@ -233,11 +313,19 @@ def main():
         print(f"wrote every spare to {args.listing}")
     for name in sorted(problems):
         print(f"FAIL {name}: {'; '.join(problems[name])}")
+    for name, role in sorted(changes["spares"].items()):
+        place = changes["chains"].get(name)
+        moved = " ".join(f"{pin}={move['new'] or '-'}" for (inst, pin), move in sorted(changes["pins"].items()) if inst == name)
+        print(f"used spare {name} ({listed[name]['master']}){', ' + chain_places([place]) if place else ''}: {role}; {moved}")
+    if args.changes:
+        print(f"{len(changes['spares'])} spare cells taken into the logic, {len(changes['chains'])} of them in chains, "
+              f"{len(changes['pins'])} pins moved")
     mix = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
     print(f"{len(listed)} listed spare cells in {len(clusters)} clusters ({mix}), {len(found)} in the layout, "
           f"{len(clocks)} flops on free-running leaves of {CLOCK_PORT}")
     if problems:
-        print(f"SPARES FAIL: {len(problems)} spare cells")
+        others = len([name for name in problems if name not in listed and name not in found])
+        print(f"SPARES FAIL: {len(problems) - others} spare cells" + (f", {others} other cells with moved pins" if others else ""))
         sys.exit(1)
     print("SPARES PASS")
 

@@ -204,7 +204,7 @@ GRADE_ECO_NETLIST = $(GRADE_ECO_FLOW)/10_final.v
 .PHONY: grade-eco-signoff
 grade-eco-signoff: grade-eco-final $(GRADE_ECO_START_DEF)
 	status=0; \
-	SPARE_CHANGES=$(GRADE_ECO_CHANGES) $(GRADE_ECO_MAKE_CHECKS) scan-sim scan-sim-bad NETLIST=$(GRADE_ECO_NETLIST) || status=1; \
+	$(MAKE) grade-eco-scan-sim grade-eco-scan-sim-bad || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) xcheck xcheck-bad NETLIST=$(GRADE_ECO_NETLIST) XCHECK_TB=$(GRADE_ECO_XCHECK_TB) || status=1; \
 	$(MAKE) eco-xcheck-count-bad ECO_XCHECK_NETLIST=$(GRADE_ECO_NETLIST) ECO_XCHECK_TB=$(GRADE_ECO_XCHECK_TB) ECO_CHECKS=$(GRADE_ECO_FLOW)/checks || status=1; \
 	$(MAKE) grade-eco-xcheck-release-bad || status=1; \
@@ -240,3 +240,56 @@ doc/figures/eco_2_1_changes.png: $(GRADE_ECO_FLOW)/10_final.odb flow/grade_eco_p
 	python3 flow/grade_eco_picture.py --def $(GRADE_ECO_FLOW)/10_final.def --changes $(GRADE_ECO_CHANGES) \
 	  --nets $(GRADE_ECO_FLOW)/reports/grade_eco_1_nets.txt --lefs $(MACRO_LEFS) --out $(GRADE_ECO_FLOW)/eco_2_1_changes.svg
 	convert $(GRADE_ECO_FLOW)/eco_2_1_changes.svg $@
+
+# Spare cells and scan chains of release 2.1, judged against the change list
+GRADE_ECO_SPARE_BAD = $(GRADE_ECO_FLOW)/checks/bad/spares
+GRADE_ECO_SCAN_BAD = $(GRADE_ECO_FLOW)/checks/bad/scan_spares
+GRADE_ECO_SPARE_CHECK = $(GRADE_SPARE_CHECK) --changes $(GRADE_ECO_CHANGES)
+GRADE_ECO_BAD_COPIES = unused_flop_stitched.def unlisted_output.def unused_flop_in_chain.json \
+  changes_wrong_position.txt changes_unreadable.txt changes_unknown_cell.txt changes_gate_in_chain.txt changes_spare_twice.txt
+
+.PHONY: grade-eco-spares grade-eco-spares-bad grade-eco-scan-sim grade-eco-scan-sim-bad
+
+grade-eco-spares: $(GRADE_ECO_FLOW)/6_scan_chains.json
+	$(GRADE_ECO_SPARE_CHECK) --def $(GRADE_ECO_FLOW)/10_final.def --chains $(GRADE_ECO_FLOW)/6_scan_chains.json
+
+# Bad copies must fail: release 2.0's kinds, an unused spare flop stitched in behind the used one,
+# a used gate's output off its listed net, a wrong chain place and change lists that cannot be taken.
+# The layout without its change list must fail too.
+grade-eco-spares-bad: $(GRADE_ECO_FLOW)/6_scan_chains.json
+	rm -rf $(GRADE_ECO_SPARE_BAD)
+	mkdir -p $(GRADE_ECO_SPARE_BAD)
+	python3 flow/bad_spares.py $(GRADE_ECO_FLOW)/10_final.def $(GRADE_ECO_SPARE_BAD) --spares $(GRADE_SPARE_LIST) \
+	  --chains $(GRADE_ECO_FLOW)/6_scan_chains.json --changes $(GRADE_ECO_CHANGES)
+	for copy in $(GRADE_ECO_BAD_COPIES); do \
+	  test -s $(GRADE_ECO_SPARE_BAD)/$$copy || { echo "FAIL no bad copy $$copy in $(GRADE_ECO_SPARE_BAD)"; exit 1; }; \
+	done
+	for copy in $(GRADE_ECO_SPARE_BAD)/*.def; do \
+	  python3 flow/expect_failure.py $(GRADE_ECO_SPARE_CHECK) --def $$copy --chains $(GRADE_ECO_FLOW)/6_scan_chains.json || exit 1; \
+	done
+	for chains in $(GRADE_ECO_SPARE_BAD)/*.json; do \
+	  python3 flow/expect_failure.py $(GRADE_ECO_SPARE_CHECK) --def $(GRADE_ECO_FLOW)/10_final.def --chains $$chains || exit 1; \
+	done
+	for changes in $(GRADE_ECO_SPARE_BAD)/changes_*.txt; do \
+	  python3 flow/expect_failure.py $(GRADE_SPARE_CHECK) --changes $$changes --def $(GRADE_ECO_FLOW)/10_final.def \
+	    --chains $(GRADE_ECO_FLOW)/6_scan_chains.json || exit 1; \
+	done
+	python3 flow/expect_failure.py $(GRADE_SPARE_CHECK) --def $(GRADE_ECO_FLOW)/10_final.def --chains $(GRADE_ECO_FLOW)/6_scan_chains.json
+
+# Scan shift through every chain, with the spare flop at its planned place
+grade-eco-scan-sim: $(GRADE_ECO_FLOW)/6_scan_chains.json
+	$(GRADE_ECO_MAKE_CHECKS) scan-sim scan-sim-bad NETLIST=$(GRADE_ECO_FLOW)/10_final.v SPARE_CHANGES=$(GRADE_ECO_CHANGES)
+
+# The chain parameters must refuse the bad change lists, an unused spare flop in a chain, and the layout without its list
+GRADE_ECO_SCAN_SIM = env SPARE_PATTERN='$(GRADE_SPARE_PATTERN)' $(SCAN_SIM) $(GRADE_ECO_FLOW)/10_final.v
+
+grade-eco-scan-sim-bad: grade-eco-spares-bad
+	rm -rf $(GRADE_ECO_SCAN_BAD)
+	for changes in $(GRADE_ECO_SPARE_BAD)/changes_*.txt; do \
+	  python3 flow/expect_failure.py env SPARE_CHANGES=$$changes $(GRADE_ECO_SCAN_SIM) $(GRADE_ECO_FLOW)/6_scan_chains.json \
+	    $(GRADE_ECO_SCAN_BAD)/$$(basename $$changes .txt) || exit 1; \
+	done
+	python3 flow/expect_failure.py env SPARE_CHANGES=$(GRADE_ECO_CHANGES) $(GRADE_ECO_SCAN_SIM) \
+	  $(GRADE_ECO_SPARE_BAD)/unused_flop_in_chain.json $(GRADE_ECO_SCAN_BAD)/unused_flop_in_chain
+	python3 flow/expect_failure.py env SPARE_CHANGES= $(GRADE_ECO_SCAN_SIM) $(GRADE_ECO_FLOW)/6_scan_chains.json \
+	  $(GRADE_ECO_SCAN_BAD)/no_list

@@ -62,10 +62,39 @@ for chain in chains:
         listed[plain] = (chain["index"], position)
 unlisted = sorted(name for name, master in masters.items() if master.startswith("SDFH") and name not in listed)
 
-# Spare flops, named by SPARE_PATTERN, are the only scan flops allowed outside the chains
+# Spare flops taken into the chains by a change list, named by SPARE_CHANGES
 pattern = os.environ.get("SPARE_PATTERN", "")
+changes_file = os.environ.get("SPARE_CHANGES", "")
+planned = {}
+if changes_file:
+    sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+    from change_list import ChangeListError, read_changes
+    if not pattern:
+        sys.exit("FAIL: SPARE_CHANGES is given without SPARE_PATTERN")
+    print(f"reading {changes_file}")
+    try:
+        changes = read_changes(changes_file)
+    except ChangeListError as error:
+        sys.exit(f"FAIL: {error}")
+    for name in changes["spares"]:
+        if name not in masters or not fnmatch.fnmatchcase(name, pattern):
+            sys.exit(f"FAIL: {changes_file} takes {name} into the logic, but it is no spare cell of the netlist")
+    for name, place in changes["chains"].items():
+        if not masters[name].startswith("SDFH"):
+            sys.exit(f"FAIL: {changes_file} places {name} ({masters[name]}) in a chain, but it is no scan flop")
+        planned[name] = place
+    print(f"{len(changes['spares'])} spare cells taken into the logic, {len(planned)} of them planned in chains")
+
+# Each planned spare flop sits at its own place
+for name, (index, position) in sorted(planned.items()):
+    if listed.get(name) != (index, position):
+        found = f"chain {listed[name][0]} position {listed[name][1]}" if name in listed else "no chain"
+        sys.exit(f"FAIL: spare {name} is at {found}, planned at chain {index} position {position}")
+    print(f"in chain {index} at position {position}: spare {name}, as planned")
+
+# Spare flops, named by SPARE_PATTERN, are the only scan flops allowed outside the chains
 if pattern:
-    chained = sorted(name for name in listed if fnmatch.fnmatchcase(name, pattern))
+    chained = sorted(name for name in listed if fnmatch.fnmatchcase(name, pattern) and name not in planned)
     if chained:
         sys.exit(f"FAIL: {len(chained)} spare flops matching {pattern} are in chains, the first {chained[0]}")
     spares = [name for name in unlisted if fnmatch.fnmatchcase(name, pattern)]
