@@ -320,3 +320,40 @@ the last stage, and the last stage is held at 0 by its asynchronous clear
 while ``hresetn`` is 0. A simulation differs only before the first ``hclk``
 edge when ``hresetn`` is low from time zero, because the clear then sees no
 falling edge, so a test of it would check the simulator and not the design.
+
+Case without a read across a slice end
+--------------------------------------
+
+The corrected bench still passed a vector case that read across none of its
+slice ends. ``count_watch`` passes over a slice end when a register event of
+the case falls due, and also when the first read could not start before the
+slice's last word. It counts both reasons in the log and fails on neither, so
+a case whose slice ends were all late passed on its other checks alone. The
+log then said ``0 of 1 slice ends read across``, and a count that changed at
+the wrong edge of a slice end could not show in that case.
+
+Release 2.1's bench patch fails such a case. A slice end that no register
+event excused may still be late, but at least one of them must be read
+across, or the case fails with ``none of the N slice ends without a register
+event due was read across``. A case whose every slice end falls under a
+register event still passes, and none of the twelve runs has one.
+
+``tests/grade/frame_sync/run.sh bad`` shows the difference on a copy of the
+bench in which the reads wait until one word of the slice is left instead of
+16 (``late_reads.py``), so that every slice end counts as late. Each bench
+copy runs ``budget_min`` on the design that it was written for:
+
+==========================  ==================  ========  ===========================================
+Bench copy                  Design              Verdict   Log
+==========================  ==================  ========  ===========================================
+release 2.0, late reads     release 2.0         pass      ``1 slice ends not read across, because the
+                                                          bus was not free before the last word``,
+                                                          ``0 of 1 slice ends read across``
+release 2.1, late reads     release 2.1         fails     ``none of the 1 slice ends without a
+                                                          register event due was read across``
+release 2.1                 release 2.1         pass      ``1 of 1 slice ends read across``
+==========================  ==================  ========  ===========================================
+
+Every vector case of the twelve runs reads across all of its slice ends on
+the release 2.1 grade, as it did before, so the new rule changes no verdict
+of the grade.
