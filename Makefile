@@ -49,12 +49,17 @@ ci-flows:
 	$(MAKE) grade-ci-flow
 
 # Continuous integration
-# The flows run beside the bench sign-offs, whose log comes first.
+# The flows and the bad copies of release 2.1's bench run beside the bench
+# sign-offs, whose log comes first.
 ci: model-test count-sync count-sync-bad grade-unit-tests
 	status=0; \
 	mkdir -p build; \
 	$(MAKE) ci-flows > build/ci_flows.log 2>&1 & flows=$$!; \
+	$(MAKE) grade-eco-bench-bad > build/ci_bench_bad.log 2>&1 & bench_bad=$$!; \
 	$(MAKE) signoff-function || status=1; \
+	echo "waiting for the bad copies of release 2.1's bench, log in build/ci_bench_bad.log"; \
+	wait $$bench_bad || status=1; \
+	cat build/ci_bench_bad.log; \
 	echo "waiting for the flows through placement, log in build/ci_flows.log"; \
 	wait $$flows || status=1; \
 	cat build/ci_flows.log; \

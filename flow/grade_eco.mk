@@ -293,3 +293,9 @@ grade-eco-scan-sim-bad: grade-eco-spares-bad
 	  $(GRADE_ECO_SPARE_BAD)/unused_flop_in_chain.json $(GRADE_ECO_SCAN_BAD)/unused_flop_in_chain
 	python3 flow/expect_failure.py env SPARE_CHANGES= $(GRADE_ECO_SCAN_SIM) $(GRADE_ECO_FLOW)/6_scan_chains.json \
 	  $(GRADE_ECO_SCAN_BAD)/no_list
+
+# Bad copies of release 2.1's bench: release 2.0's RTL, a hold of three
+# cycles, a hold register without reset, and slice-end reads that start late
+.PHONY: grade-eco-bench-bad
+grade-eco-bench-bad: $(GRADE_ECO_DESIGN)
+	FRAME_SYNC_SRC=$(GRADE_ECO_SRC) FRAME_SYNC_BUILD=$(GRADE_ECO_BUILD)/frame_sync tests/grade/frame_sync/run.sh bad
