@@ -51,7 +51,8 @@ ci-flows:
 # Continuous integration
 # The flows and the bad copies of release 2.1's bench run beside the bench
 # sign-offs, whose log comes first.
-ci: model-test count-sync count-sync-bad grade-unit-tests
+# The patched sources come first, because the jobs that run side by side all read them.
+ci: model-test count-sync count-sync-bad grade-unit-tests $(ECO_DESIGN) $(GRADE_ECO_DESIGN)
 	status=0; \
 	mkdir -p build; \
 	$(MAKE) ci-flows > build/ci_flows.log 2>&1 & flows=$$!; \

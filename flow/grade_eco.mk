@@ -196,6 +196,8 @@ grade-eco-power-groups:
 	printf 'include = ["$(GRADE_ECO_CONFIG)"]\n\n[power]\nworkload = "test=budget_max"\n' > $(GRADE_ECO_POWER)/budget_max.toml
 	signoff run $(GRADE_ECO_POWER)/budget_max.toml --only power --out $(GRADE_ECO_POWER)/budget_max
 	python3 flow/power_groups.py $(GRADE_ECO_SIGNOFF)/report.json $(GRADE_ECO_POWER)/budget_max/report.json | tee $(GRADE_ECO_POWER)/groups.txt
+	python3 flow/power_units.py $(GRADE_ECO_SIGNOFF)/power/instances.tsv $(GRADE_ECO_POWER)/budget_max/power/instances.tsv \
+	  | tee $(GRADE_ECO_POWER)/register_units.txt
 
 # Whole sign-off of release 2.1, with the project's own checks on its routed database
 # Every check runs even when an earlier one fails, and the target fails if any did.
