@@ -505,3 +505,79 @@ Its records and logs were read again after it, and gave S1 to S6.
      - low
      - Power takes the workload run's activity, as release 1.1's does.
      - the sign-off's power and ir checks in the release run
+
+Release 2.1
+-----------
+
+The request for release 2.1 was read against the interface and the grade's
+checks before the work began, which gave Q1 to Q4, each fixed in the request
+itself. The records of release 2.0 were read again, which gave T1 to T3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The four-state check expects ``frame_sync`` only at ``E+2`` and
+       revision 2, so it would fail a correct release 2.1 netlist.
+     - high
+     - ``eco/checks_2_1.patch`` expects 1 at ``E+2`` and ``E+3``, cut short
+       by the third reset edge, and revision 3, and drives a ``pix_sof`` at
+       the edge before a core reset.
+     - ``make xcheck`` on release 2.1's netlist, and
+       ``make grade-eco-xcheck-release-bad``, in which release 2.0's netlist
+       fails it on ``frame_sync`` and ``ID``
+   * - Q2
+     - The scan and spare checks failed any spare in a chain or with a
+       loaded output, so they would fail a correct change.
+     - high
+     - Both take the change list: a used flop must sit at its planned chain
+       place, a used gate must drive its listed net, and every other spare
+       stays tied, unloaded and out of the chains.
+     - ``make grade-eco-spares grade-eco-spares-bad`` and
+       ``grade-eco-scan-sim grade-eco-scan-sim-bad``, with an unused spare
+       flop stitched into a chain among the bad inputs
+   * - Q3
+     - "Cleared by ``E+3``" conflicted with the reset rule for a ``pix_sof``
+       at the first or second reset edge.
+     - medium
+     - The third reset edge ends any pulse, so a ``pix_sof`` at R0, R1 and
+       R2 gives 2, 1 and 0 samples at 1 (interface, "Resets").
+     - the reset runs of release 2.1's bench (``runs/bench_2_1.rst``) and the
+       four-state check's core reset phases
+   * - Q4
+     - Frame starts fewer than 4 cycles apart cannot be told apart at half
+       rate, so a receiver that counts pulses there would fail correct RTL.
+     - medium
+     - The half-rate receiver counts pulses only at gaps of 4 and 5, at both
+       phases. Gaps of 1 to 3 are judged by the waveform check alone.
+     - the half-rate check of release 2.1's bench (``runs/bench_2_1.rst``)
+   * - T1
+     - The README was 318 lines, ordered by history, and its targets table
+       was release 1.0's.
+     - low
+     - The README now gives the block, one picture, one table of targets
+       against each signed-off level, what is open and how to build. The
+       release narratives stay in the run records.
+     - the README
+   * - T2
+     - A vector case of release 2.0's bench passed even when it read across
+       none of its slice ends, because a late slice end is skipped without
+       failing.
+     - medium
+     - Release 2.1's bench fails a case that reads across none of the slice
+       ends that no register event excused.
+     - ``runs/bench_latency.rst``, section on the missing check, and its bad
+       copy in ``tests/grade/frame_sync``
+   * - T3
+     - The grade's workload power (107.3 mW) exceeded ``budget_max``'s
+       (99.7 mW), and the difference was not analysed.
+     - low
+     - Power is given by group for both activities on one layout.
+     - ``make grade-eco-power-groups`` in release 2.1's sign-off, recorded in
+       ``runs/release_2_1.rst``

@@ -35,6 +35,85 @@ The figures in the other sections are release 1.0's; release 1.1's timing,
 power and drop, with the change from release 1.0, are in the release 1.1 run
 record (``runs/release_1_1.rst``).
 
+Release 2.1: two-cycle frame sync
+---------------------------------
+
+Release 2.1 (``mezz_enc_1g2-eco1``) is release 2.0 with ``frame_sync`` held
+for two cycles and revision 3 in ``ID``, as *Mezzanine encoder interface*
+defines them. It was made on release 2.0's routed database with three spare
+cells, and only metal and via shapes on M1 to M7 changed. Every cell and its
+place, the fill, M8 and M9, the power grid, the pins, the pin order and the
+clock tree are release 2.0's, so the base masks of release 2.0 serve release
+2.1. The LEF abstract equals release 2.0's line for line (``make
+grade-eco-abstract-compare``). The release is signed off at commit
+``13c3d1b`` (see the README).
+
+What changes for you:
+
+* ``make handoff-2.1`` writes release 2.1's views to ``build/handoff_2_1``,
+  with the same files and names as release 2.0's.
+* ``frame_sync`` is 1 at the edges ``E+2`` and ``E+3`` after an accepted
+  ``pix_sof`` at ``E``, so a receiver at half the core rate, in phase with
+  ``core_clk``, sees every frame start that comes 4 or more cycles after the
+  one before. The third edge of a core reset ends any pulse. The interface
+  gives the waveform for starts 1 to 3 cycles apart, which such a receiver
+  cannot tell apart.
+* ``frame_sync`` is now driven from its own register, one of the spare flops,
+  through release 2.0's port buffer. Its arc from ``core_clk`` is shorter than
+  release 2.0's (table below), and its budget of 0.50 ns is unchanged.
+* ``ID`` bits 7:0 read 3. Software can tell release 2.1 from release 2.0 by
+  it.
+* ``scan_chains.json`` changes in chain 5 alone, which takes the spare flop
+  at position 287 and grows from 744 to 745 flops. Every scan port and the
+  other chains are unchanged.
+* Of the 504 spare cells, 501 are left (83 flops). The three used are
+  ``spare_c1r2_oai21_0``, ``spare_c2r4_flop_0`` and ``spare_c9r4_nand2_0``.
+  ``doc/figures/eco_2_1_changes.png`` shows them in red over the block, with
+  the wires of the 13 changed nets and the clusters left in light blue.
+
+The ``frame_sync`` arc of the timing models, clock port to output at the
+smallest load (ps), rise and fall:
+
+=========  ===============  ===============
+Corner     Release 2.0      Release 2.1
+=========  ===============  ===============
+SS         382.5 / 381.3    346.2 / 348.6
+FF         224.6 / 226.0    207.4 / 207.0
+=========  ===============  ===============
+
+The mask layers whose shapes differ between release 2.0's GDS and release
+2.1's (``make grade-eco-wiring``). Wire and patch shapes are drawn in the top
+cell, and vias are instances of via cells, counted on each layer that the
+via cell draws. No instance of a cell with base layers differs, so the base
+layers, V0 and M8 to M9 have no change.
+
+=========  =========  ====================  ==========
+Layer      GDS        Wire and patch        Via cells
+                      shapes that differ    that differ
+=========  =========  ====================  ==========
+M1         19/0       0                     35
+M2         20/0       101                   132
+V1         21/0       0                     35
+V2         25/0       0                     97
+M3         30/0       104                   154
+V3         35/0       0                     57
+M4         40/0       75                    116
+V4         45/0       0                     59
+M5         50/0       67                    82
+V5         55/0       0                     23
+M6         60/0       21                    41
+V6         65/0       0                     18
+M7         70/0       9                     18
+=========  =========  ====================  ==========
+
+From the block's own timing in the model check of the release run, the
+``frame_sync`` port has +144.3 ps of setup slack at SS and +36.3 ps of hold
+slack at FF (release 2.0: +100.4 and +54.3). Every other port's arcs are
+release 2.0's within 0.1 ps. Their slack moves by up to 6.7 ps at SS and
+0.7 ps at FF, because the register that stands for the mean clock arrival
+changed when the spare flop joined the registers. Release 2.1's timing, power and drop, with the
+change from release 2.0, are in its run record (``runs/release_2_1.rst``).
+
 Release 2.0: the 1.2 GHz grade
 ------------------------------
 
