@@ -10,6 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_files import ParseError, read_def, read_lef  # noqa: E402
 from floorplan import read_pin_order  # noqa: E402
+from change_list import ChangeListError, read_changes  # noqa: E402
 
 ORIENT = {"R0": "N", "MY": "FN", "MX": "FS", "R180": "S"}
 SIGNAL_TOP = "M7"
@@ -39,6 +40,8 @@ def main():
     parser.add_argument("--chain-limit", type=int, default=int(os.environ.get("SCAN_MAX_LENGTH") or 650))
     parser.add_argument("--spares", default=os.environ.get("SPARE_PATTERN", ""),
                         help="instance pattern of spare cells, whose flops stay off the chains")
+    parser.add_argument("--changes", default=os.environ.get("SPARE_CHANGES", ""),
+                        help="change list whose chain lines put spare flops on the chains")
     args = parser.parse_args()
 
     try:
@@ -205,9 +208,17 @@ def main():
     check(max(lengths) <= args.chain_limit, f"chain lengths {min(lengths)} to {max(lengths)}, limit {args.chain_limit}")
     scan_flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
     if args.spares:
-        spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, args.spares)}
+        # A spare flop that the change list places on a chain is checked like any other
+        used = {}
+        if args.changes:
+            try:
+                used = read_changes(args.changes)["chains"]
+            except ChangeListError as error:
+                check(False, f"change list {args.changes}: {error}")
+        spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, args.spares) and name not in used}
         scan_flops -= spare_flops
-        print(f"{len(spare_flops)} spare scan flops ({args.spares}) left out of the chain check")
+        print(f"{len(spare_flops)} spare scan flops ({args.spares}) left out of the chain check, "
+              f"{len(used)} taken into the chains by the change list")
     on_chain = [flop for chain in chains["chains"] for flop in chain["flops"]]
     check(set(on_chain) == scan_flops and len(on_chain) == len(set(on_chain)),
           f"{len(scan_flops)} scan flops, each on exactly one chain")

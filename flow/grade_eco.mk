@@ -213,7 +213,8 @@ grade-eco-signoff: grade-eco-final $(GRADE_ECO_START_DEF)
 	$(GRADE_ECO_MAKE_CHECKS) equivalence-final || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) rule-check ROUTED=1 DEF=$(GRADE_ECO_FLOW)/10_final.def || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) slvt-count NETLIST=$(GRADE_ECO_FLOW)/10_final.def || status=1; \
-	$(GRADE_ECO_MAKE_CHECKS) check-routed || status=1; \
+	SPARE_CHANGES=$(GRADE_ECO_CHANGES) $(GRADE_ECO_MAKE_CHECKS) check-routed || status=1; \
+	$(MAKE) grade-eco-check-routed-bad || status=1; \
 	$(MAKE) grade-eco-spares grade-eco-spares-bad || status=1; \
 	$(MAKE) grade-eco-wiring grade-eco-wiring-bad grade-eco-spare-usage || status=1; \
 	$(MAKE) grade-eco-timing-compare || status=1; \
@@ -301,3 +302,8 @@ grade-eco-scan-sim-bad: grade-eco-spares-bad
 .PHONY: grade-eco-bench-bad
 grade-eco-bench-bad: $(GRADE_ECO_DESIGN)
 	FRAME_SYNC_SRC=$(GRADE_ECO_SRC) FRAME_SYNC_BUILD=$(GRADE_ECO_BUILD)/frame_sync tests/grade/frame_sync/run.sh bad
+
+# The routed checks without the change list must fail on the spare flop in chain 5
+.PHONY: grade-eco-check-routed-bad
+grade-eco-check-routed-bad:
+	python3 flow/expect_failure.py env SPARE_CHANGES= $(GRADE_ECO_MAKE_CHECKS) check-routed
