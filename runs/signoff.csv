@@ -44,3 +44,18 @@ mezz_enc_1g2,setup_slack_ns,0.038186
 mezz_enc_1g2,synth_cells,49482
 mezz_enc_1g2,timed_endpoints,55271
 mezz_enc_1g2,wire_length_um,365139
+mezz_enc_1g2-eco1,bench_cycles_per_slice,8192
+mezz_enc_1g2-eco1,bench_latency_cycles,258
+mezz_enc_1g2-eco1,cell_area_um2,9765.3
+mezz_enc_1g2-eco1,core_area_um2,45722.9
+mezz_enc_1g2-eco1,die_area_um2,47701.1
+mezz_enc_1g2-eco1,excepted_endpoints,7424
+mezz_enc_1g2-eco1,exceptions,14
+mezz_enc_1g2-eco1,hold_slack_ns,0.011965
+mezz_enc_1g2-eco1,max_delays_ns,10.833
+mezz_enc_1g2-eco1,period_ns,0.833
+mezz_enc_1g2-eco1,power_mw,107.344
+mezz_enc_1g2-eco1,setup_slack_ns,0.04029
+mezz_enc_1g2-eco1,synth_cells,49225
+mezz_enc_1g2-eco1,timed_endpoints,55275
+mezz_enc_1g2-eco1,wire_length_um,365312
