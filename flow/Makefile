@@ -106,7 +106,7 @@ STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad early \
+.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad equivalence-synth equivalence-final-synth equivalence-final-synth-bad early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -288,6 +288,26 @@ equivalence: $(call STAGE_DB,6_scan_stitch)
 # The final netlist after the clock tree, repair and the via-stack ECO
 equivalence-final: $(call STAGE_DB,10_final)
 	$(EQUIV) $(FLOW_BUILD)/10_final.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence_final $(FLOW_LIBS)
+
+# The same claim in two steps, through the synthesized netlist: the RTL against
+# the synthesized netlist, and that netlist against the final one. Both are
+# proofs of the equivalence checker under the same job; the second compares
+# two cell netlists.
+equivalence-synth: $(SYNTH_DIR)/synth.v
+	$(EQUIV) $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence_synth $(FLOW_LIBS)
+
+equivalence-final-synth: $(call STAGE_DB,10_final) $(SYNTH_DIR)/synth.v
+	EQUIV_GOLDEN=$(SYNTH_DIR)/synth.v $(EQUIV) $(FLOW_BUILD)/10_final.v none $(FLOW_BUILD)/equivalence_final_synth $(FLOW_LIBS)
+
+# The bad copy has to end in a difference found (exit 1), not in no answer.
+# EQUIV_MUTATION names an instance and the cell that it takes in the copy.
+EQUIV_MUTATION ?=
+equivalence-final-synth-bad: $(call STAGE_DB,10_final) $(SYNTH_DIR)/synth.v
+	python3 flow/mutate_netlist.py $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final_mutated.v $(EQUIV_MUTATION)
+	EQUIV_GOLDEN=$(SYNTH_DIR)/synth.v python3 flow/expect_failure.py env $(EQUIV) $(FLOW_BUILD)/10_final_mutated.v none $(FLOW_BUILD)/equivalence_final_synth_bad $(FLOW_LIBS)
+	@code=$$(cat $(FLOW_BUILD)/equivalence_final_synth_bad/exit_status 2>/dev/null || echo none); \
+	  if [ "$$code" = 1 ]; then echo "PASS the checker found the difference in the bad copy (exit 1)"; \
+	  else echo "FAIL the checker ended with exit $$code on the bad copy, not with a difference found"; exit 1; fi
 
 equivalence-final-bad: $(call STAGE_DB,10_final)
 	python3 flow/mutate_netlist.py $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final_mutated.v

@@ -210,7 +210,8 @@ grade-eco-signoff: grade-eco-final $(GRADE_ECO_START_DEF)
 	$(GRADE_ECO_MAKE_CHECKS) xcheck xcheck-bad NETLIST=$(GRADE_ECO_NETLIST) XCHECK_TB=$(GRADE_ECO_XCHECK_TB) || status=1; \
 	$(MAKE) eco-xcheck-count-bad ECO_XCHECK_NETLIST=$(GRADE_ECO_NETLIST) ECO_XCHECK_TB=$(GRADE_ECO_XCHECK_TB) ECO_CHECKS=$(GRADE_ECO_FLOW)/checks || status=1; \
 	$(MAKE) grade-eco-xcheck-release-bad || status=1; \
-	$(GRADE_ECO_MAKE_CHECKS) equivalence-final || status=1; \
+	$(MAKE) grade-eco-equivalence || status=1; \
+	$(MAKE) grade-eco-equivalence-direct || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) rule-check ROUTED=1 DEF=$(GRADE_ECO_FLOW)/10_final.def || status=1; \
 	$(GRADE_ECO_MAKE_CHECKS) slvt-count NETLIST=$(GRADE_ECO_FLOW)/10_final.def || status=1; \
 	SPARE_CHANGES=$(GRADE_ECO_CHANGES) $(GRADE_ECO_MAKE_CHECKS) check-routed || status=1; \
@@ -227,6 +228,30 @@ grade-eco-signoff: grade-eco-final $(GRADE_ECO_START_DEF)
 	$(MAKE) grade-eco-model-check || status=1; \
 	$(MAKE) grade-eco-power-groups || status=1; \
 	exit $$status
+
+# Equivalence of release 2.1's final netlist with the patched RTL
+# The proof runs in two steps through the synthesized netlist of the patched
+# RTL: the RTL against that netlist (guided by its synthesis stages), then that
+# netlist against the final one, where the spare flop holds the complement of
+# the hold register. A final netlist whose revision gate is an AND in place of
+# the NAND has to fail the second step with a difference found.
+.PHONY: grade-eco-equivalence grade-eco-equivalence-direct
+grade-eco-equivalence:
+	$(GRADE_ECO_MAKE_CHECKS) equivalence-synth
+	$(GRADE_ECO_MAKE_CHECKS) equivalence-final-synth
+	$(GRADE_ECO_MAKE_CHECKS) equivalence-final-synth-bad EQUIV_MUTATION="spare_c9r4_nand2_0 AND2x2_ASAP7_75t_R"
+
+# The same claim in one step, as for the other releases. The checker finds no
+# answer on it within its budget (exit 2): that is printed as a listed miss,
+# and any other failure, a difference above all, fails the target.
+grade-eco-equivalence-direct:
+	$(GRADE_ECO_MAKE_CHECKS) equivalence-final || { \
+	  code=$$(cat $(GRADE_ECO_FLOW)/equivalence_final/exit_status 2>/dev/null || echo none); \
+	  if [ "$$code" = 2 ]; then \
+	    echo "MISS equivalence-final of release 2.1: the checker gave no answer in one step (listed miss); grade-eco-equivalence proves the claim in two"; \
+	  else \
+	    echo "FAIL equivalence-final of release 2.1: checker exit $$code"; exit 1; \
+	  fi; }
 
 # Timing models of release 2.1 against its routed block, in a top at 0.833 ns
 .PHONY: grade-eco-model-check
