@@ -512,6 +512,7 @@ Release 2.1
 The request for release 2.1 was read against the interface and the grade's
 checks before the work began, which gave Q1 to Q4, each fixed in the request
 itself. The records of release 2.0 were read again, which gave T1 to T3.
+Release 2.1's first release run, at commit ``13c3d1b``, gave T4 and T5.
 
 .. list-table::
    :header-rows: 1
@@ -581,3 +582,24 @@ itself. The records of release 2.0 were read again, which gave T1 to T3.
      - Power is given by group for both activities on one layout.
      - ``make grade-eco-power-groups`` in release 2.1's sign-off, recorded in
        ``runs/release_2_1.rst``
+   * - T4
+     - The floorplan check on the routed DEF left every spare flop out of its
+       chain check, so it failed a correct release 2.1, whose used spare flop
+       sits in chain 5.
+     - high
+     - The check takes the change list (``SPARE_CHANGES``), and a used spare
+       flop is checked like any other chain flop.
+     - ``make check-routed`` with the change list in release 2.1's sign-off,
+       and ``make grade-eco-check-routed-bad``, in which the check without
+       the list fails
+   * - T5
+     - The proof of release 2.1's final netlist against the patched RTL found
+       no answer in one step, since the spare flop holds the complement of
+       the RTL's register.
+     - high
+     - The claim is proved in two steps by the same checker and job: the
+       patched RTL against its synthesized netlist, and that netlist against
+       the final one. The one-step proof stays in as a listed miss.
+     - ``make grade-eco-equivalence``, whose bad copy with an AND in place of
+       the revision NAND fails with the difference found, and
+       ``make grade-eco-equivalence-direct``
