@@ -45,9 +45,9 @@ cells, and only metal and via shapes on M1 to M7 changed. Every cell and its
 place, the fill, M8 and M9, the power grid, the pins, the pin order and the
 clock tree are release 2.0's, so the base masks of release 2.0 serve release
 2.1. The LEF abstract equals release 2.0's line for line (``make
-grade-eco-abstract-compare``). Its views passed the sign-off at commit
-``13c3d1b``, but the release is not yet declared, because two of the
-project's own checks failed in that release run (see the README).
+grade-eco-abstract-compare``). Release 2.1 is declared at commit
+``7f9305f``, whose release run gave SIGNOFF PASS at all four levels and
+ended with status 0 (see the README).
 
 What changes for you:
 

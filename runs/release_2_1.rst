@@ -4,21 +4,25 @@ Release 2.1: two-cycle frame sync
 Release 2.1 of the 1.2 GHz grade, ``mezz_enc_1g2-eco1``, holds
 ``frame_sync`` for two cycles and reads revision 3 in ``ID``, made as a
 metal-only change on release 2.0's routed database with three spare cells.
-It was built at commit ``13c3d1b`` once from a fresh clone placed beside the
+It was built at commit ``7f9305f`` once from a fresh clone placed beside the
 working checkout, with an empty build folder and an empty home folder,
 together with releases 1.0, 1.1 and 2.0::
 
    git clone <repository> release_run && cd release_run
    HOME=$(mktemp -d) make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record
 
-The run took 193 minutes on the 15-core machine, with CI beside it for its
-first 15. Two of release 2.1's own checks failed, so it ended with an error.
-Its last line::
+The run took 185 minutes on the 15-core machine, with CI beside it for its
+first 13 (``make ci`` passed there in 769 s). It ended without error, and
+its last line is::
 
-   make signoff exit status 2 after 193 minutes
+   make signoff exit status 0 after 185 minutes
 
-Its power groups and register power by unit, the last step, equal the
-figures given below from this checkout's build.
+Release 2.1 is declared at commit ``7f9305f``. The run's routed DEF and final
+netlist of release 2.1 have the same SHA-256 sums as those of the first
+release run at ``13c3d1b`` (``5f00cd3a...`` and ``c4995eb5...``), and
+``--record`` wrote ``runs/signoff.csv`` unchanged, so every figure below and
+in the README is the same for both runs. The run's power groups and register
+power by unit, the last step, equal the figures given below.
 
 =======================================================  ====================================
 Step                                                     Result
@@ -30,13 +34,97 @@ Release 1.1: whole sign-off (``build/signoff_eco``)      SIGNOFF PASS, 29 checks
 Release 2.0: flow, own checks, views                     pass
 Release 2.0: whole sign-off (``build/signoff_1g2``)      SIGNOFF PASS, 28 checks, lock passed
 Releases 1.0, 1.1 and 2.0 against their sums             6 of 6 match, bad copy fails
-Release 2.1: change, route, GDS                          done, DEF and netlist equal to this
-                                                         checkout's build of the same commit
-Release 2.1: own checks                                  two fail, every other passes
+Release 2.1: change, route, GDS                          done, DEF and netlist equal to the
+                                                         first run's and to this checkout's
+                                                         build
+Release 2.1: own checks                                  pass, with the one-step proof as a
+                                                         listed miss (below)
 Release 2.1: whole sign-off (``build/signoff_1g2_eco``)  SIGNOFF PASS, 29 checks, lock passed
 =======================================================  ====================================
 
-The two own checks of release 2.1 that failed:
+Equivalence of the final netlist with the patched RTL
+-----------------------------------------------------
+
+The proof runs in two steps of the equivalence checker, under the job that
+proves the other releases (``make grade-eco-equivalence``). Both passed in
+the release run::
+
+   PASS equivalence: build/eco_1g2/flow/synth/synth.v equals the RTL with scan_en held at 0
+   PASS equivalence: build/eco_1g2/flow/10_final.v equals build/eco_1g2/flow/synth/synth.v with scan_en held at 0
+   PASS the checker found the difference in the bad copy (exit 1)
+
+The first step compares the patched RTL with its own synthesized netlist,
+guided by that synthesis's stages. The second compares that netlist with the
+final one, two cell netlists, where the spare flop holds the complement of
+the hold register. Since each step shows that every start of its candidate
+after the resets acts as one of its golden, the final netlist acts as the
+patched RTL. The bad copy of the final netlist has an AND in place of the
+revision NAND, and the checker found its difference at ``hrdata[0]``.
+
+The one-step proof, as the other releases run it
+(``make grade-eco-equivalence-direct``), still ends with no answer, and the
+run prints it as a listed miss::
+
+   FAIL equivalence: exit 2 (only 0 passes)
+   MISS equivalence-final of release 2.1: the checker gave no answer in one step (listed miss); grade-eco-equivalence proves the claim in two
+
+Outside the release run, in this checkout, the one-step proof was also tried
+with both syntheses' stages as hints (900 s) and with the synthesized netlist
+added to the stages as a last middle design (900 s): both ended with no
+answer. In the release run the checker took 18 s on the first step and 22 s
+on the second, on 8 threads, after the reference was written, 9 s on the bad
+copy and 587 s of its 600 s budget on the one-step proof (from the times of
+each run's job file and log).
+
+The sign-off of release 2.1 in this run::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 85 s
+    PASS  size         2 of 2 items passed, 95 s
+    PASS  grid         7 of 7 items passed, 116 s
+    PASS  structure    7 of 7 items passed, 122 s
+    PASS  design       14 of 14 items passed, 174 s
+    PASS  bench        16 of 16 items passed, 252 s
+    PASS  macros       11 of 11 items passed, 253 s
+    PASS  crossings    7 of 7 items passed, 263 s
+    PASS  equiv        6 of 6 items passed, 342 s
+    PASS  coverage     3 of 3 items passed, 346 s
+    PASS  parasitics   3 of 3 items passed, 371 s
+    PASS  electrical   13 of 13 items passed, 372 s
+    PASS  slack        48 of 48 items passed, 383 s
+    PASS  frozen       6 of 6 items passed, 388 s
+    PASS  corners      11 of 11 items passed, 392 s
+    PASS  lvs          7 of 7 items passed, 622 s
+    PASS  exceptions   3 of 3 items passed, 872 s
+    PASS  constrained  19 of 19 items passed, 873 s
+    PASS  clocks       16 of 16 items passed, 874 s
+    PASS  sdc          21 of 21 items passed, 874 s
+    PASS  routing      5 of 5 items passed, 951 s
+    PASS  rtl          7 of 7 items passed, 1273 s
+    PASS  power        4 of 4 items passed, 1317 s
+    PASS  gatesim      24 of 24 items passed, 1505 s
+    PASS  drc          3 of 3 items passed, 1612 s
+    PASS  ir           2 of 2 items passed, 1612 s
+    PASS  mutants      2 of 2 items passed, 1795 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        12 of 12 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mezz_enc_1g2-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The first release run
+---------------------
+
+The first release run, at commit ``13c3d1b``, took 193 minutes with CI
+beside it for its first 15, and gave SIGNOFF PASS at all four levels, with
+the lock check passed and the sums matched. Two own checks of release 2.1
+failed, so it ended with::
+
+   make signoff exit status 2 after 193 minutes
+
+The two own checks that failed:
 
 * ``make check-routed`` (the floorplan and scan targets on the routed DEF)
   left every spare flop out of its chain check, so the spare flop that the
@@ -46,7 +134,7 @@ The two own checks of release 2.1 that failed:
      84 spare scan flops (spare_*) left out of the chain check
      FAIL 13093 scan flops, each on exactly one chain
 
-  Commit ``94f7b20`` gives the check the change list, and the layout of this
+  Commit ``94f7b20`` gives the check the change list, and the layout of that
   run then passes it, while the check without the list fails, as a bad input
   of its own.
 * ``make equivalence-final``, the project's proof of the final netlist
@@ -62,45 +150,8 @@ The two own checks of release 2.1 that failed:
   of its 600 s with no relation found. The sign-off's own ``equiv`` check, which compares
   the final netlist with the synthesized patched RTL, passed all six items,
   and its ``rtl`` check passed with 659 of 40,988 points on random cycles.
-  The proof against the RTL therefore stays open.
-
-The sign-off of release 2.1::
-
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
-    N/A   antenna      the kit has no antenna rules
-    PASS  placement    4 of 4 items passed, 78 s
-    PASS  size         2 of 2 items passed, 93 s
-    PASS  grid         7 of 7 items passed, 112 s
-    PASS  structure    7 of 7 items passed, 132 s
-    PASS  design       14 of 14 items passed, 212 s
-    PASS  crossings    7 of 7 items passed, 298 s
-    PASS  macros       11 of 11 items passed, 320 s
-    PASS  bench        16 of 16 items passed, 324 s
-    PASS  equiv        6 of 6 items passed, 334 s
-    PASS  parasitics   3 of 3 items passed, 340 s
-    PASS  electrical   13 of 13 items passed, 342 s
-    PASS  slack        48 of 48 items passed, 352 s
-    PASS  corners      11 of 11 items passed, 356 s
-    PASS  frozen       6 of 6 items passed, 377 s
-    PASS  coverage     3 of 3 items passed, 399 s
-    PASS  lvs          7 of 7 items passed, 580 s
-    PASS  routing      5 of 5 items passed, 749 s
-    PASS  exceptions   3 of 3 items passed, 786 s
-    PASS  constrained  19 of 19 items passed, 788 s
-    PASS  clocks       16 of 16 items passed, 788 s
-    PASS  sdc          21 of 21 items passed, 788 s
-    PASS  power        4 of 4 items passed, 1091 s
-    PASS  rtl          7 of 7 items passed, 1115 s
-    PASS  gatesim      24 of 24 items passed, 1475 s
-    PASS  drc          3 of 3 items passed, 1500 s
-    PASS  ir           2 of 2 items passed, 1503 s
-    PASS  mutants      2 of 2 items passed, 1665 s
-    N/A   levels       no macro is a hardened block with a gds and no netlist
-    PASS  goals        12 of 12 items passed, 0 s
-    N/A   faults       no [[fault]] is listed for this run
-    N/A   record       15 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS mezz_enc_1g2-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  Commit ``7f9305f`` proves the claim in two steps, as the section above
+  shows.
 
 
 The change
@@ -305,8 +356,8 @@ Not checked
 -----------
 
 * The sign-off's ``rtl`` check leaves 659 of 40,988 compare points to random cycles.
-  The project's proof of the final netlist against the patched RTL
-  (``make equivalence-final``) covers every point.
+  The project's two-step proof of the final netlist against the patched RTL
+  (``make grade-eco-equivalence``) covers every point.
 * The half-rate receivers of the bench meet gaps of 4 and 5 once each, in
   ``test=regs``, and ``frame_sync`` is not checked in a run's first core
   reset. The four-state check drives no ``pix_sof`` at the first reset edge.

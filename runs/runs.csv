@@ -36,4 +36,5 @@ release_2_0_first_build,release_2_0.rst,3,18,final (GDS),35.8,0.0,11.8,,0,24024,
 grade_skew_late_gate,clock_skew_1g2.rst,3,18,final,38.2,0.0,12.0,,0,24050,61675
 grade_skew_leaf_upsize,clock_skew_1g2.rst,3,18,final,40.9,0.0,12.0,,0,,
 release_2_0,release_2_0.rst,3,18,final (GDS),38.2,0.0,12.0,,0,24050,61675
+release_2_1_first_run,release_2_1.rst,3,18,final (GDS),40.3,0.0,12.0,,0,24050,61675
 release_2_1,release_2_1.rst,3,18,final (GDS),40.3,0.0,12.0,,0,24050,61675
