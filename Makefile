@@ -85,11 +85,11 @@ signoff: final
 	$(MAKE) model-check model-check-bad HANDOFF=$(RELEASE_HANDOFF) || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
-	$(MAKE) release-checksums release-checksums-bad || status=1; \
 	$(MAKE) grade-eco-signoff || status=1; \
+	$(MAKE) release-checksums release-checksums-bad || status=1; \
 	exit $$status
 
-# Routed DEF and final netlists of releases 1.0, 1.1 and 2.0 against their recorded sums
+# Routed DEF and final netlists of releases 1.0, 1.1, 2.0 and 2.1 against their recorded sums
 RELEASE_CHECKSUMS = signoff/release_checksums.sha256
 
 .PHONY: release-checksums release-checksums-bad
