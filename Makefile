@@ -11,6 +11,9 @@ include flow/eco.mk
 include tests/count_sync/count_sync.mk
 include flow/grade.mk
 include flow/grade_eco.mk
+include flow/lp.mk
+include tests/power/power.mk
+include tests/lockstep/lockstep.mk
 
 SIGNOFF_CONFIG = signoff/mezz_enc.toml
 
@@ -27,40 +30,45 @@ cases:
 
 # Sign-off of the benches
 # The RTL and benches of release 1.0, the ECO and release 2.1 are frozen or
-# patched, so CI runs their benches alone. The grade's RTL gets coverage and
-# mutants too. The four run side by side.
-signoff-function: $(ECO_DESIGN) $(GRADE_ECO_DESIGN)
+# patched, so CI runs their benches alone. Release 2.2's RTL gets coverage and
+# mutants too, so that the mutant draw reaches its clock gate enables. The four
+# run side by side.
+signoff-function: $(ECO_DESIGN) $(GRADE_ECO_DESIGN) $(LP_DESIGN)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_function > build/signoff_function.log 2>&1 & release=$$!; \
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff_eco_function > build/signoff_eco_function.log 2>&1 & eco=$$!; \
 	signoff run $(GRADE_ECO_CONFIG) --only lock,design,bench --out build/signoff_1g2_eco_bench > build/signoff_1g2_eco_bench.log 2>&1 & grade_eco=$$!; \
-	$(MAKE) grade-function || status=1; \
+	$(MAKE) lp-function || status=1; \
 	wait $$release || status=1; \
 	wait $$eco || status=1; \
 	wait $$grade_eco || status=1; \
 	cat build/signoff_function.log build/signoff_eco_function.log build/signoff_1g2_eco_bench.log; \
 	exit $$status
 
-# The grade's flow through placement with its checks
+# Release 2.2's flow through placement with its checks
 # Release 1.0's flow left CI when a run with both took 21.7 minutes against
-# the 20-minute aim. make signoff compares its routed DEF and netlist with the
-# recorded sums.
+# the 20-minute aim, and release 2.0's flow left it for release 2.2's. make
+# signoff compares their routed DEF and netlists with the recorded sums.
 ci-flows:
-	$(MAKE) grade-ci-flow
+	$(MAKE) lp-ci-flow
 
 # Continuous integration
-# The flows and the bad copies of release 2.1's bench run beside the bench
-# sign-offs, whose log comes first.
+# The flows, the bad copies of release 2.1's bench and the lockstep simulation
+# of releases 2.1 and 2.2 run beside the bench sign-offs, whose log comes first.
 # The patched sources come first, because the jobs that run side by side all read them.
-ci: model-test count-sync count-sync-bad grade-unit-tests $(ECO_DESIGN) $(GRADE_ECO_DESIGN)
+ci: model-test count-sync count-sync-bad grade-unit-tests $(ECO_DESIGN) $(GRADE_ECO_DESIGN) $(LP_DESIGN)
 	status=0; \
 	mkdir -p build; \
 	$(MAKE) ci-flows > build/ci_flows.log 2>&1 & flows=$$!; \
 	$(MAKE) grade-eco-bench-bad > build/ci_bench_bad.log 2>&1 & bench_bad=$$!; \
+	$(MAKE) lockstep lockstep-bad > build/ci_lockstep.log 2>&1 & lockstep=$$!; \
 	$(MAKE) signoff-function || status=1; \
 	echo "waiting for the bad copies of release 2.1's bench, log in build/ci_bench_bad.log"; \
 	wait $$bench_bad || status=1; \
 	cat build/ci_bench_bad.log; \
+	echo "waiting for the lockstep simulation of releases 2.1 and 2.2, log in build/ci_lockstep.log"; \
+	wait $$lockstep || status=1; \
+	cat build/ci_lockstep.log; \
 	echo "waiting for the flows through placement, log in build/ci_flows.log"; \
 	wait $$flows || status=1; \
 	cat build/ci_flows.log; \

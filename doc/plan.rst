@@ -1029,3 +1029,227 @@ touches, routes them within incremental global routing, and then puts the
 start wiring back on every other net that the router moved while making way,
 after which the rule check must find the block clean. The grade's final
 stage then writes the database, netlist, parasitics, timing and GDS.
+
+Release 2.2: power recovery
+---------------------------
+
+Release 2.2 keeps release 2.1's function at every port and cuts the logic's
+power in the workload run. Its RTL change is ``eco/rtl_2_2.patch``, applied
+after ``eco/rtl_2_1.patch`` by ``make lp-sources``. The patch adds 17 clock
+gates and 2 flops. Each gate stops the clock of register banks that hold
+their value for many cycles, and each takes its enable from flops through
+a few levels of logic. Every new gate is an ``enc_clock_gate`` with
+``scan_en`` on its test enable, so it is open in shift. Like the existing
+gates, each opens during reset through ``!rst_n``, so that the banks behind
+it take their reset values on the same edge as before.
+
+Gated banks
+~~~~~~~~~~~
+
+The flops are release 2.1's synthesized counts for one instance of the
+unit. The clock share is the share of ``core_clk`` cycles of the workload
+run in which the banks' clock runs, in release 2.1 and then in release 2.2,
+and the data share is the share in which their value changes. Both come
+from the bank activity probe below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 26 8 8 8
+
+   * - Unit (gates)
+     - Banks
+     - Enable
+     - Flops
+     - Clock share
+     - Data share
+   * - lane (3)
+     - ``error_total``, ``scaled_length``, ``error_triple``,
+       ``square_digits``, ``partial``, ``scaled``, ``scale_valid``,
+       ``cost_entry``
+     - ``sum_valid`` or any ``scale_valid``
+     - 212
+     - 0.882, 0.014
+     - 0.017 or less
+   * - lane (3)
+     - ``predictor``, ``dc_length``, ``scale_square_high``,
+       ``scale_square_low``
+     - a macroblock's last read, or a DC level in stage 2 or 4
+     - 65
+     - 0.882, 0.029
+     - 0.013 or less
+   * - lane (3)
+     - ``read_scale``, ``read_square_scale``, the quantizer's
+       ``scale_recip``
+     - ``lane_set_new``, the two cycles after a lane set load
+     - 32
+     - 0.882, 0.000
+     - 0.000
+   * - coefficient bank (2)
+     - ``staging``
+     - ``take``
+     - 224
+     - 1.000, 0.441
+     - 0.441
+   * - coefficient bank (2)
+     - ``read_word_data``, ``pair_valid``, ``pair_phase``
+     - ``load_pending`` or ``pair_valid``
+     - 228
+     - 1.000, 0.221
+     - 0.221
+   * - row transform (1)
+     - ``even``, ``odd``, ``row_index``, the block tags
+     - ``load``, the last sample of a row
+     - 100
+     - 0.882, 0.110
+     - 0.110
+   * - pass 2 (1)
+     - ``quant_scale``, both quantizers' ``scale_recip``
+     - ring positions 0 and 1
+     - 40
+     - 0.443, 0.028
+     - 0.001
+   * - slice counter (1)
+     - ``count``, ``count_gray``
+     - ``bs_valid`` and ``bs_last``
+     - 32
+     - 1.000, 0.000
+     - 0.000
+   * - pixel input (1)
+     - ``slice_index``, ``slice_number``, ``slice_first``, ``bank``
+     - a frame start, or a valid sample in a slice's last block
+     - 34
+     - 1.000, 0.007
+     - 0.000
+
+The pixel input also loads ``input_data`` and ``input_sof`` only with
+``pix_valid``, so that the transform's inputs stay still in a gap between
+samples. The workload run streams without a gap, so this gains nothing
+there.
+
+Held values
+~~~~~~~~~~~
+
+A gated bank either holds exactly the value that it would have loaded, or
+holds a value that nothing reads until the bank is loaded again. The second
+kind is noted here, because a lockstep comparison of the two releases sees
+only the ports.
+
+*Lane entry stages.* The sums are loaded in the sum cycle, and the entry
+leaves seven cycles later, so the gate is open from ``sum_valid`` to
+``scale_valid[7]``. The digits of ``s * s`` reach zero after the fourth shift,
+in the cycle of ``scale_valid[5]``, and the triple of the total is settled a
+cycle after the load, so outside the window both hold what they would load.
+``scaled`` no longer decays to zero between macroblocks, but it is loaded
+from ``partial`` in the cycle of ``scale_valid[3]`` before it is read. A
+short reset can leave a digit in ``square_digits``, which the next sum cycle
+overwrites before it is used.
+
+*Once-a-block registers.* The predictors, the DC length and the scale
+square keep their own enables inside the gate, so the gate changes only
+when their clock runs.
+
+*Lane scale registers.* The lane set changes only on a load or in reset. The
+read stage takes the new scale in the cycle after the load and the
+reciprocal in the cycle after that, and at any other edge both would load
+the value they hold. A coefficient in the read stage therefore sees the same
+scale as in release 2.1.
+
+*Coefficient staging.* The gate opens on ``take`` and in reset. What reset
+shifts in is never written, because the first word after a reset is written
+after 16 takes, from position 0 of a block.
+
+*Coefficient read word.* The eighth shift after a load empties the word,
+and the gate then holds the zeros. After a reset shorter than eight cycles
+the word keeps what is left of it instead of draining it. Pass 2 reads the
+pair only with ``pair_valid``, which is low until the next load.
+
+*Row halves.* The halves and the row index are read only while the row is
+stepped through its outputs, and the row is loaded in the cycle that starts
+it. Their enable muxes are removed, so they take arbitrary values in reset,
+which no valid stage reads.
+
+*Slice registers of the pixel input.* They change only at a frame start or
+at a slice end, and a slice ends at sample 8,191, in the last block, so the
+gate opens for the 64 samples of that block. They keep their own enables
+inside it.
+
+*Pass-2 scale.* The scale changes only with the macroblock, whose first pair
+is at ring position 0, and the reciprocals follow a cycle later. The choices
+and the pass-2 set do not change during a slice's pass 2, because they are
+loaded at most once in 8,192 cycles and pass 2 ends within about 4,400.
+
+Enables and timing
+~~~~~~~~~~~~~~~~~~
+
+A gate's enable must settle before the clock reaches the gate, ahead of the
+tree below it. Every new enable is an OR of reset, valid or strobe flops,
+with at most one AND ahead of it. The deepest are the lane entry gate (eight
+flops and the reset), the row gate (``load`` is ``sample_valid`` and three
+position bits) and the pixel input's slice gate (``input_valid`` and the
+seven high bits of ``sample_count``). The lane scale gates take the
+two ``lane_set_new`` flops of the register sets through one OR, and that
+net runs to all three lanes.
+
+Scan and clock tree
+~~~~~~~~~~~~~~~~~~~
+
+The two ``lane_set_new`` flops are the only added flops, and they take two
+places in the scan chains. The gates and the flops behind them are listed
+below. Every gate takes ``core_clk`` from the tree, none hangs below another
+gate, and each adds a branch point that the tree must balance within the
+30 ps bound.
+
+==========================================  =====  =================
+Gate                                        Count  Flops behind each
+==========================================  =====  =================
+``g_lane[k].u_cost_lane.u_entry_gate``      3      212
+``g_lane[k].u_cost_lane.u_block_gate``      3      65
+``g_lane[k].u_cost_lane.u_scale_gate``      3      32
+``u_coef_bank_a/b.u_staging_gate``          2      224
+``u_coef_bank_a/b.u_shift_gate``            2      228
+``u_dct_row.u_row_gate``                    1      100
+``u_pass2.u_scale_gate``                    1      40
+``u_slice_count.u_gate``                    1      32
+``u_pix_in.u_slice_gate``                   1      34
+==========================================  =====  =================
+
+Bank activity probe
+~~~~~~~~~~~~~~~~~~~
+
+``tests/power/run.sh TREE`` builds the testbench of a patched source tree
+with a probe module beside it, runs ``test=workload`` and prints one line
+per bank of ``tests/power/banks.txt``: its bits, the share of cycles in
+which its value changes, the share in which its gate is open, and the gate.
+The probe finds each bank's gate from the tree's RTL, by following the
+bank's clock through the module ports, and stops on a bank that it cannot
+find. ``make bank-probe`` prints the tables of release 2.1
+(``build/eco_1g2/src``) and release 2.2 (``build/lp/src``), and
+``make bank-probe-bad`` checks that a misspelled bank stops the probe.
+
+Predicted gain
+~~~~~~~~~~~~~~
+
+A flop whose clock runs costs about 1.2 uW at 1.2 GHz, so a bank saves
+``flops x (old share - new share) x 1.2 uW``. The leaf buffers of a gated
+branch stop with it. Release 2.1's tree takes 4.70 mW for about 4,760
+flops at full clock duty, and the leaf level is taken here as half of that,
+0.5 uW a flop.
+
+======================  =====  =============  ==========  ==========
+Gates                   Flops  Share saved    Registers   Leaf tree
+======================  =====  =============  ==========  ==========
+lane entry (3)          636    0.868          0.66 mW     0.28 mW
+lane once a block (3)   195    0.853          0.20 mW     0.08 mW
+lane scale (3)          96     0.882          0.10 mW     0.04 mW
+coefficient staging     448    0.559          0.30 mW     0.13 mW
+coefficient read word   456    0.779          0.43 mW     0.18 mW
+row halves              100    0.772          0.09 mW     0.04 mW
+pass-2 scale            40     0.415          0.02 mW     0.01 mW
+slice counter           32     1.000          0.04 mW     0.02 mW
+pixel input slices      34     0.993          0.04 mW     0.02 mW
+total                   2037                  1.88 mW     0.78 mW
+======================  =====  =============  ==========  ==========
+
+The 17 gates themselves run at the full clock rate, and the removed enable
+muxes of the staging words and the row halves save some combinational
+power, neither of which is counted here.

@@ -44,6 +44,20 @@ puts "took [llength $macros] SRAM clock pins off core_clk"
 # Build the trees
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : {}}]
+
+# Size the sink clusters
+# CTS_SINK_CLUSTER_SIZE, CTS_SINK_CLUSTER_DIAMETER (um) and CTS_SINK_BUFFERS
+# set the leaf clusters and the cells that drive them; empty leaves the tree
+# builder's own choice, as the releases before 2.2 have it.
+if {[info exists ::env(CTS_SINK_CLUSTER_SIZE)] && $::env(CTS_SINK_CLUSTER_SIZE) ne ""} {
+  lappend tree_options -sink_clustering_size $::env(CTS_SINK_CLUSTER_SIZE)
+}
+if {[info exists ::env(CTS_SINK_CLUSTER_DIAMETER)] && $::env(CTS_SINK_CLUSTER_DIAMETER) ne ""} {
+  lappend tree_options -sink_clustering_max_diameter $::env(CTS_SINK_CLUSTER_DIAMETER)
+}
+if {[info exists ::env(CTS_SINK_BUFFERS)] && $::env(CTS_SINK_BUFFERS) ne ""} {
+  lappend tree_options -sink_clustering_buffer $::env(CTS_SINK_BUFFERS)
+}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L {*}$tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -319,6 +333,17 @@ repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
 if {[cap_slvt $::env(SLVT_FLOW_PCT)]} {
   estimate_parasitics -placement
   repair_timing -setup -skip_pin_swap -skip_vt_swap -repair_tns 100
+}
+
+# Recover power on paths with slack
+# With POWER_RECOVERY_PCT above 0, repair downsizes cells on paths that keep
+# POWER_RECOVERY_MARGIN (ps) of setup slack under the flow's constraints, which
+# already hold 20 ps more uncertainty than the sign-off's. Hold is repaired
+# again behind it. The releases before 2.2 leave it at 0.
+if {[info exists ::env(POWER_RECOVERY_PCT)] && $::env(POWER_RECOVERY_PCT) > 0} {
+  repair_timing -recover_power $::env(POWER_RECOVERY_PCT) -setup_margin $::env(POWER_RECOVERY_MARGIN) -skip_vt_swap
+  estimate_parasitics -placement
+  repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
 }
 
 # Legalize

@@ -100,13 +100,22 @@ export CTS_LATE_GATES
 # BUFx4 leaf buffers with at least this many registers become BUFx8; 0 leaves the tree as built
 CTS_LEAF_UPSIZE_SINKS = 0
 export CTS_LEAF_UPSIZE_SINKS
+# Leaf clusters of the tree: sinks, span (um) and driving cells; empty leaves the tree builder's choice
+CTS_SINK_CLUSTER_SIZE ?=
+CTS_SINK_CLUSTER_DIAMETER ?=
+CTS_SINK_BUFFERS ?=
+export CTS_SINK_CLUSTER_SIZE CTS_SINK_CLUSTER_DIAMETER CTS_SINK_BUFFERS
+# Power recovery behind the tree: share of the paths with slack, and the setup slack (ps) they keep; 0 is off
+POWER_RECOVERY_PCT ?= 0
+POWER_RECOVERY_MARGIN ?= 0
+export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN
 export CTS_MAX_SKEW CTS_SINK_SLEW SRAM_CLOCK_LEAD SRAM_TAP_REACH HOLD_MARGIN CLOCK_PIN_CLEARANCE
 
 STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad equivalence-synth equivalence-final-synth equivalence-final-synth-bad early \
+.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad equivalence-synth equivalence-final-synth equivalence-final-synth-bad equivalence-netlist early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -308,6 +317,10 @@ equivalence-final-synth-bad: $(call STAGE_DB,10_final) $(SYNTH_DIR)/synth.v
 	@code=$$(cat $(FLOW_BUILD)/equivalence_final_synth_bad/exit_status 2>/dev/null || echo none); \
 	  if [ "$$code" = 1 ]; then echo "PASS the checker found the difference in the bad copy (exit 1)"; \
 	  else echo "FAIL the checker ended with exit $$code on the bad copy, not with a difference found"; exit 1; fi
+
+# Any netlist against this design's RTL, with the stages of a synthesis as hints
+equivalence-netlist:
+	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_OUT) $(FLOW_LIBS)
 
 equivalence-final-bad: $(call STAGE_DB,10_final)
 	python3 flow/mutate_netlist.py $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final_mutated.v

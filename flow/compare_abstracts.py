@@ -7,6 +7,8 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("reference", help="abstract of the released layout")
 parser.add_argument("abstract", help="abstract to check")
+parser.add_argument("--pins-only", action="store_true",
+                    help="judge the outline, the pins and their order; only report how the obstructions differ")
 args = parser.parse_args()
 
 
@@ -32,6 +34,27 @@ def sections(path):
 reference = sections(args.reference)
 abstract = sections(args.abstract)
 problems = []
+
+# Report the obstructions of a new implementation
+if args.pins_only:
+    before = reference.pop("obstructions")
+    after = abstract.pop("obstructions")
+    for label, lines in (("reference", before), ("abstract", after)):
+        layers = {}
+        layer = None
+        for line in lines:
+            found = re.match(r"^\s+LAYER (\S+)", line)
+            if found:
+                layer = found.group(1)
+            elif line.strip().startswith(("RECT", "POLYGON")):
+                layers[layer] = layers.get(layer, 0) + 1
+        print(f"obstructions of the {label}: " + ", ".join(f"{name} {count}" for name, count in sorted(layers.items())))
+    same = len(set(before) & set(after))
+    print(f"obstruction lines: {len(before)} in the reference, {len(after)} in the abstract, {same} alike")
+    order = [key for key in reference if key.startswith("pin ")]
+    if order != [key for key in abstract if key.startswith("pin ")]:
+        problems.append("pin order differs")
+
 for key in sorted(set(reference) | set(abstract)):
     if key not in abstract:
         problems.append(f"{key}: missing")
@@ -41,10 +64,13 @@ for key in sorted(set(reference) | set(abstract)):
         changed = sum(1 for a, b in zip(reference[key], abstract[key]) if a != b) + abs(len(reference[key]) - len(abstract[key]))
         problems.append(f"{key}: {changed} lines differ")
 pins = sum(1 for key in reference if key.startswith("pin "))
-shapes = len(reference["obstructions"])
 for line in problems[:20]:
     print(line)
 if problems:
     print(f"FAIL abstract differs from {args.reference} in {len(problems)} parts")
     sys.exit(1)
-print(f"PASS abstract: {pins} pins, the outline and {shapes} obstruction lines equal those of {args.reference}")
+if args.pins_only:
+    print(f"PASS abstract: {pins} pins in the same order and the outline equal those of {args.reference}")
+else:
+    shapes = len(reference["obstructions"])
+    print(f"PASS abstract: {pins} pins, the outline and {shapes} obstruction lines equal those of {args.reference}")
