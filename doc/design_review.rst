@@ -603,3 +603,78 @@ Release 2.1's first release run, at commit ``13c3d1b``, gave T4 and T5.
      - ``make grade-eco-equivalence``, whose bad copy with an AND in place of
        the revision NAND fails with the difference found, and
        ``make grade-eco-equivalence-direct``
+
+Release 2.2
+-----------
+
+The request for release 2.2 was read against the interface, the sign-off's
+power check and release 2.1's records before the work began, which gave V1
+to V5, each fixed in the request itself. U1 and U2 are open items of release
+2.1's records that the request takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A lockstep simulation of releases 2.1 and 2.2 cannot pass the reset
+       runs, which start every register from a random value drawn apart for
+       each copy.
+     - high
+     - The comparison starts at the first edge after both resets have acted
+       (R3 of the core reset and H1 of the fabric reset), and ``hrdata``
+       is compared only for registers with a defined value until every
+       programmed register has been written.
+     - ``make lockstep`` (``runs/lockstep_2_2.rst``)
+   * - V2
+     - The power target had no check and a miss had no path to release, and
+       release 2.1's activity would show no gain from gating, because the
+       sign-off simulates the netlist that it judges.
+     - high
+     - A goal holds ``power_mw`` at most 104.34 in release 2.2's
+       configuration, the activity is that of ``test=workload`` on release
+       2.2's own final netlist, and ``flow/power_target.py`` fails when the
+       macros differ from release 2.1's by more than 0.05 mW.
+     - the sign-off's power check and goals, ``make lp-power`` and
+       ``make lp-power-bad``
+   * - V3
+     - CI did not run release 2.2's flow, mutants or chain count, and release
+       2.1's chains leave about 90 flops of room.
+     - medium
+     - Release 2.2 takes release 2.0's place in CI.
+     - ``make ci``: ``lp-function`` and ``lp-ci-flow``, whose floorplan
+       check counts every chain against 750 flops
+   * - V4
+     - The scan outputs cannot equal release 2.1's in functional mode, since
+       each shows the last flop of a chain that is stitched anew.
+     - medium
+     - Sameness is required of the functional ports only, with the scan
+       inputs held.
+     - ``make lockstep``, which leaves ``scan_out`` out
+   * - V5
+     - A bench patch cannot reach the four-state check, which has patches of
+       its own.
+     - medium
+     - ``eco/checks_2_2.patch`` drives a ``pix_sof`` at R1.
+     - the four-state check of release 2.2's sign-off
+       (``runs/bench_2_2.rst``)
+   * - U1
+     - Release 2.1's record did not say whether the DRC windows that hold
+       its changed shapes were ever judged.
+     - medium
+     - The sign-off's DRC was run alone on release 2.1's GDS with further
+       seeds, and each changed window is recorded with the seed that judged
+       it.
+     - ``runs/drc_windows.rst``, section "Release 2.1's changed shapes"
+   * - U2
+     - Release 2.1's routed DEF and final netlist had no recorded sums, so a
+       rebuild was not held to its release.
+     - medium
+     - Their sums from release 2.1's release run are in
+       ``signoff/release_checksums.sha256``.
+     - ``make release-checksums`` in ``make signoff``

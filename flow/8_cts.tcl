@@ -335,17 +335,6 @@ if {[cap_slvt $::env(SLVT_FLOW_PCT)]} {
   repair_timing -setup -skip_pin_swap -skip_vt_swap -repair_tns 100
 }
 
-# Recover power on paths with slack
-# With POWER_RECOVERY_PCT above 0, repair downsizes cells on paths that keep
-# POWER_RECOVERY_MARGIN (ps) of setup slack under the flow's constraints, which
-# already hold 20 ps more uncertainty than the sign-off's. Hold is repaired
-# again behind it. The releases before 2.2 leave it at 0.
-if {[info exists ::env(POWER_RECOVERY_PCT)] && $::env(POWER_RECOVERY_PCT) > 0} {
-  repair_timing -recover_power $::env(POWER_RECOVERY_PCT) -setup_margin $::env(POWER_RECOVERY_MARGIN) -skip_vt_swap
-  estimate_parasitics -placement
-  repair_timing -hold -skip_pin_swap -hold_margin $::env(HOLD_MARGIN)
-}
-
 # Legalize
 detailed_placement
 optimize_mirroring

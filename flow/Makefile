@@ -105,10 +105,6 @@ CTS_SINK_CLUSTER_SIZE ?=
 CTS_SINK_CLUSTER_DIAMETER ?=
 CTS_SINK_BUFFERS ?=
 export CTS_SINK_CLUSTER_SIZE CTS_SINK_CLUSTER_DIAMETER CTS_SINK_BUFFERS
-# Power recovery behind the tree: share of the paths with slack, and the setup slack (ps) they keep; 0 is off
-POWER_RECOVERY_PCT ?= 0
-POWER_RECOVERY_MARGIN ?= 0
-export POWER_RECOVERY_PCT POWER_RECOVERY_MARGIN
 export CTS_MAX_SKEW CTS_SINK_SLEW SRAM_CLOCK_LEAD SRAM_TAP_REACH HOLD_MARGIN CLOCK_PIN_CLEARANCE
 
 STAGE_DB = $(FLOW_BUILD)/$(1).odb

@@ -30,7 +30,13 @@ lp-bench: $(LP_DESIGN)
 	DESIGN_JSON=$(LP_DESIGN) TB_BUILD=$(LP_BUILD)/tb tb/run.sh
 
 # Layout of release 2.2
-# The grade's scripts and settings on release 2.2's sources, in a folder of its own
+# The grade's scripts and settings on release 2.2's sources, in a folder of its own, with three changes:
+# - the core reset's path to the bypass cell is bounded for repair as the functional mode bounds it
+#   (under the grade's bound of the shift period it missed the functional bound by 62 ps in one layout);
+# - leaf clusters of up to 48 registers within 60 um, which cut the tree's buffers by a quarter
+#   (runs/power_recovery_2_2.rst);
+# - no delay ahead of the row transform's gate, whose registers now reach the tree's mean without it.
+LP_SETTINGS ?= FLOW_SDC=constraints/mezz_enc_1g2_lp_flow.sdc CTS_SINK_CLUSTER_SIZE=48 CTS_SINK_CLUSTER_DIAMETER=60 CTS_LATE_GATES=
 LP_FLOW ?= $(LP_BUILD)/flow
 LP_SIGNOFF = build/signoff_lp
 LP_HANDOFF = build/handoff_2_2
@@ -188,3 +194,8 @@ lp-rtl-equivalence: $(GRADE_ECO_DESIGN)
 	  else \
 	    echo "FAIL release 2.2 against release 2.1's RTL: checker exit $$code"; exit 1; \
 	  fi; }
+
+# Register clock arrivals by clock gate on the routed layout
+.PHONY: lp-arrivals
+lp-arrivals:
+	$(LP_MAKE) register-arrivals $(LP_MAKE_OPTIONS)
