@@ -147,6 +147,7 @@ lp-signoff: lp-final $(GRADE_ECO_DESIGN)
 	$(LP_MAKE_CHECKS) check-routed || status=1; \
 	$(MAKE) lp-clocks lp-clocks-bad || status=1; \
 	$(MAKE) lp-spares lp-spares-bad || status=1; \
+	$(MAKE) lp-floorplan-compare lp-floorplan-compare-bad || status=1; \
 	$(MAKE) lockstep lockstep-bad || status=1; \
 	$(MAKE) lp-bench-bad || status=1; \
 	$(MAKE) handoff-2.2 || status=1; \
@@ -156,6 +157,7 @@ lp-signoff: lp-final $(GRADE_ECO_DESIGN)
 	signoff run $(LP_CONFIG) --out $(LP_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) gate-figures gate-figures-bad GATE_SIGNOFF=$(LP_SIGNOFF) CHECKS_BUILD=$(LP_FLOW)/checks || status=1; \
 	$(MAKE) lp-power lp-power-bad || status=1; \
+	$(MAKE) lp-gate-picture || status=1; \
 	$(MAKE) lp-model-check || status=1; \
 	exit $$status
 
@@ -199,3 +201,25 @@ lp-rtl-equivalence: $(GRADE_ECO_DESIGN)
 .PHONY: lp-arrivals
 lp-arrivals:
 	$(LP_MAKE) register-arrivals $(LP_MAKE_OPTIONS)
+
+# Outline, pins, macros, power grid and spare cells against release 2.1's routed layout
+.PHONY: lp-floorplan-compare lp-floorplan-compare-bad
+lp-floorplan-compare:
+	python3 flow/compare_floorplans.py $(GRADE_ECO_FLOW)/10_final.def $(LP_FLOW)/10_final.def
+
+# A copy with one coefficient macro moved by one site must fail
+lp-floorplan-compare-bad:
+	mkdir -p $(LP_FLOW)/checks/bad
+	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); n = re.sub(r"(- u_coef0\.u_ram fakeram7_256x256 \+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 54), t, count=1); assert n != t, "no u_coef0.u_ram placement"; open(sys.argv[2], "w").write(n)' \
+	  $(LP_FLOW)/10_final.def $(LP_FLOW)/checks/bad/macro_moved.def
+	python3 flow/expect_failure.py python3 flow/compare_floorplans.py $(GRADE_ECO_FLOW)/10_final.def $(LP_FLOW)/checks/bad/macro_moved.def
+
+# Registers behind the new clock gates over the block
+LP_NEW_GATES = 'g_lane[[]*[]].u_cost_lane.u_entry_gate' 'g_lane[[]*[]].u_cost_lane.u_block_gate' 'g_lane[[]*[]].u_cost_lane.u_scale_gate' \
+  'u_coef_bank_*.u_staging_gate' 'u_coef_bank_*.u_shift_gate' u_dct_row.u_row_gate u_pass2.u_scale_gate u_slice_count.u_gate u_pix_in.u_slice_gate
+
+.PHONY: lp-gate-picture
+lp-gate-picture: lp-arrivals
+	python3 flow/gate_picture.py --def $(LP_FLOW)/10_final.def --arrivals $(LP_FLOW)/reports/10_register_arrivals.tsv \
+	  --gates $(LP_NEW_GATES) --lefs $(MACRO_LEFS) --out $(LP_FLOW)/gates_2_2.svg
+	convert $(LP_FLOW)/gates_2_2.svg doc/figures/gates_2_2.png
