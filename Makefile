@@ -74,7 +74,7 @@ ci: model-test count-sync count-sync-bad grade-unit-tests $(ECO_DESIGN) $(GRADE_
 	cat build/ci_flows.log; \
 	exit $$status
 
-# Whole sign-off of release 1.0's routed block, the release 1.1 ECO, the 1.2 GHz grade and its release 2.1 change, with the project's own checks
+# Whole sign-off of release 1.0's routed block, the release 1.1 ECO, the 1.2 GHz grade, its release 2.1 change and its release 2.2 implementation, with the project's own checks
 # Every check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: final
@@ -95,6 +95,7 @@ signoff: final
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) grade-eco-signoff || status=1; \
 	$(MAKE) release-checksums release-checksums-bad || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # Routed DEF and final netlists of releases 1.0, 1.1, 2.0 and 2.1 against their recorded sums
