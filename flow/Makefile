@@ -111,7 +111,7 @@ STAGE_DB = $(FLOW_BUILD)/$(1).odb
 PNR_STAGE = FLOW_STAGE=$(1) $(PNR) flow/$(1).tcl > $(FLOW_BUILD)/$(1).log 2>&1 || (tail -40 $(FLOW_BUILD)/$(1).log; exit 1)
 CHECK_LOG = python3 flow/check_log.py $(FLOW_BUILD)/$(1).log
 
-.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad equivalence-synth equivalence-final-synth equivalence-final-synth-bad equivalence-netlist early \
+.PHONY: register-arrivals flow-all synth floorplan pdn scan-swap global-place scan-stitch place cts route stack-eco final final-timing check-routed signoff-layout ci-flow equivalence equivalence-bad equivalence-final equivalence-final-bad equivalence-synth equivalence-final-synth equivalence-final-synth-bad equivalence-final-found-bad equivalence-netlist early \
   check-floorplan check-floorplan-bad check-constraints-bad check-abstract check-abstract-bad slvt-count clean pnr-script
 
 flow-all: place check-floorplan
@@ -317,6 +317,14 @@ equivalence-final-synth-bad: $(call STAGE_DB,10_final) $(SYNTH_DIR)/synth.v
 # Any netlist against this design's RTL, with the stages of a synthesis as hints
 equivalence-netlist:
 	$(EQUIV) $(EQUIV_NETLIST) $(EQUIV_STAGES) $(EQUIV_OUT) $(FLOW_LIBS)
+
+# The final netlist with the instance EQUIV_MUTATION names in another cell, against the RTL, must end in a difference found (exit 1)
+equivalence-final-found-bad: $(call STAGE_DB,10_final)
+	python3 flow/mutate_netlist.py $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final_mutated.v $(EQUIV_MUTATION)
+	python3 flow/expect_failure.py env $(EQUIV) $(FLOW_BUILD)/10_final_mutated.v $(SYNTH_DIR)/stages $(FLOW_BUILD)/equivalence_final_found_bad $(FLOW_LIBS)
+	@code=$$(cat $(FLOW_BUILD)/equivalence_final_found_bad/exit_status 2>/dev/null || echo none); \
+	  if [ "$$code" = 1 ]; then echo "PASS the checker found the difference in the bad copy (exit 1)"; \
+	  else echo "FAIL the checker ended with exit $$code on the bad copy, not with a difference found"; exit 1; fi
 
 equivalence-final-bad: $(call STAGE_DB,10_final)
 	python3 flow/mutate_netlist.py $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/10_final_mutated.v

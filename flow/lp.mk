@@ -35,8 +35,11 @@ lp-bench: $(LP_DESIGN)
 #   (under the grade's bound of the shift period it missed the functional bound by 62 ps in one layout);
 # - leaf clusters of up to 48 registers within 60 um, which cut the tree's buffers by a quarter
 #   (runs/power_recovery_2_2.rst);
-# - no delay ahead of the row transform's gate, whose registers now reach the tree's mean without it.
-LP_SETTINGS ?= FLOW_SDC=constraints/mezz_enc_1g2_lp_flow.sdc CTS_SINK_CLUSTER_SIZE=48 CTS_SINK_CLUSTER_DIAMETER=60 CTS_LATE_GATES=
+# - no delay ahead of the row transform's gate, whose registers now reach the tree's mean without it;
+# - upper clock pins 0.3 um from the M5 straps' centres, since a buffer pin 0.235 um from one got
+#   its via stack off the pin, with 0.04 um of M4 that rule 5(a) counts.
+LP_SETTINGS ?= FLOW_SDC=constraints/mezz_enc_1g2_lp_flow.sdc CTS_SINK_CLUSTER_SIZE=48 CTS_SINK_CLUSTER_DIAMETER=60 CTS_LATE_GATES= \
+  CLOCK_PIN_CLEARANCE=0.3
 LP_FLOW ?= $(LP_BUILD)/flow
 LP_SIGNOFF = build/signoff_lp
 LP_HANDOFF = build/handoff_2_2
@@ -132,6 +135,8 @@ lp-model-check:
 # Whole sign-off of release 2.2, with the project's own checks on its routed database
 # Every check runs even when an earlier one fails, and the target fails if any did.
 LP_NETLIST = $(LP_FLOW)/10_final.v
+# The inverter in front of hrdata[0]'s port buffer becomes a buffer in the proof's bad copy
+LP_EQUIV_MUTATION = _052773_ BUFx2_ASAP7_75t_R
 LP_XCHECK_TB = $(LP_SRC)/tests/netlist/xcheck_tb.sv
 
 .PHONY: lp-signoff
@@ -140,7 +145,8 @@ lp-signoff: lp-final $(GRADE_ECO_DESIGN)
 	$(LP_MAKE_CHECKS) scan-sim scan-sim-bad NETLIST=$(LP_NETLIST) || status=1; \
 	$(LP_MAKE_CHECKS) xcheck xcheck-bad NETLIST=$(LP_NETLIST) XCHECK_TB=$(LP_XCHECK_TB) || status=1; \
 	$(MAKE) eco-xcheck-count-bad ECO_XCHECK_NETLIST=$(LP_NETLIST) ECO_XCHECK_TB=$(LP_XCHECK_TB) ECO_CHECKS=$(LP_FLOW)/checks || status=1; \
-	$(LP_MAKE_CHECKS) equivalence-final equivalence-final-bad || status=1; \
+	$(LP_MAKE_CHECKS) equivalence-final || status=1; \
+	$(LP_MAKE_CHECKS) equivalence-final-found-bad EQUIV_MUTATION="$(LP_EQUIV_MUTATION)" || status=1; \
 	$(MAKE) lp-rtl-equivalence || status=1; \
 	$(LP_MAKE_CHECKS) rule-check ROUTED=1 DEF=$(LP_FLOW)/10_final.def || status=1; \
 	$(LP_MAKE_CHECKS) slvt-count NETLIST=$(LP_FLOW)/10_final.def || status=1; \

@@ -34,10 +34,20 @@ lp_v5      v3, clusters of 48 in 60 um    3.79    7.70       5.23     16.72  +45
 lp_v6      v3, clusters of 64 in 80 um    3.57    7.74       5.18     16.49  +42.5     557
 lp_v7      v5 without the row delay       3.79    7.70       5.28     16.76  +51.2     563
 lp_v8      v6 without the row delay       3.57    7.72       5.16     16.44  +39.9     557
+lp_v9      v7, clock pins 0.3 um from     see below                          +51.6     563
+           the M5 straps
 =========  =============================  ======  =========  =======  =====  ========  =======
 
-``lp_v7``'s settings are release 2.2's (``LP_SETTINGS`` in ``flow/lp.mk``),
-and ``build/lp`` from a clean start repeated its routed DEF byte for byte.
+``lp_v9``'s settings are release 2.2's (``LP_SETTINGS`` in ``flow/lp.mk``).
+``build/lp`` from a clean start repeated ``lp_v7``'s routed DEF byte for
+byte, and its routed rule check then found one shape against rule 5(a): 0.04
+um of M4 on ``clknet_leaf_0_hclk``, where a buffer's input pin lay 0.235 um
+from the centre of an M5 strap, just over the flow's clearance of 0.2 um, and
+the router put the via stack 0.09 um off the pin. With the clearance at 0.3
+um (``lp_v9``) the tree stage moved 156 cells in place of 136, the tree kept
+its 563 buffers, and the rule check found no shape. Its power is the
+sign-off's figure of release 2.2 (``runs/release_2_2.rst`` once released;
+until then the README).
 A fresh layout of release 2.1's RTL (``lp_base``) gave 20.09 mW, 0.5% above
 the release run's 20.00 mW, so the trials compare with either.
 
