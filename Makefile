@@ -14,6 +14,7 @@ include flow/grade_eco.mk
 include flow/lp.mk
 include tests/power/power.mk
 include tests/lockstep/lockstep.mk
+include flow/power_estimate.mk
 
 SIGNOFF_CONFIG = signoff/mezz_enc.toml
 
