@@ -35,6 +35,37 @@ The figures in the other sections are release 1.0's; release 1.1's timing,
 power and drop, with the change from release 1.0, are in the release 1.1 run
 record (``runs/release_1_1.rst``).
 
+Release 2.2: power recovery (in work)
+-------------------------------------
+
+Release 2.2 (``mezz_enc_1g2_lp``) is a new implementation of release 2.1. It
+has release 2.1's function at every functional port, its pins and their
+order, its outline, macro places, power grid and spare cells, and cuts the
+logic's power with 17 clock gates and a leaner clock tree
+(``runs/power_recovery_2_2.rst``). It is not yet released: its release run
+has not been made, and these notes give what changes for you once it is.
+
+What changes for you:
+
+* New base masks: every cell is placed anew, so no mask of release 2.1
+  serves release 2.2.
+* The pins, the pin order and the outline of the LEF abstract equal release
+  2.1's (``make lp-abstract-compare``). The obstructions do not differ either:
+  the abstract closes M1 to M7 but for the reserved M6 and M7 tracks, which
+  stay where release 2.1 has them, so the whole abstract equals release 2.1's
+  line for line but for the comment that names the source database.
+* The function and the port budgets are release 2.1's, and ``ID`` reads
+  revision 3, so software cannot tell the two apart. A lockstep simulation
+  of every bench run compares every functional port of the two RTLs at every
+  clock edge (``runs/lockstep_2_2.rst``).
+* ``make handoff-2.2`` writes release 2.2's views to ``build/handoff_2_2``,
+  with the same files and names as release 2.1's.
+* ``scan_chains.json`` changes throughout: the chains are stitched anew and
+  hold two more flops, the longest 745 of 750. Each ``scan_out`` shows the
+  last flop of its chain in the functional mode, which is not release 2.1's.
+* The 504 spare cells stand where release 2.1's stood, and all are unused
+  again.
+
 Release 2.1: two-cycle frame sync
 ---------------------------------
 

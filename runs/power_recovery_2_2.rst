@@ -2,7 +2,7 @@ Release 2.2 power recovery
 ==========================
 
 Release 2.2 brings the logic's power in the workload run from release 2.1's
-20.00 mW to 16.76 mW, under the 17.0 mW target. Each layout below was built
+20.00 mW to 16.75 mW, under the 17.0 mW target. Each layout below was built
 by ``make lp-final`` at 8 threads and judged by the sign-off's own power
 check alone (``signoff run signoff/mezz_enc_1g2_lp.toml --only power -D
 lp=build/lp_NAME``), which simulates ``test=workload`` on that layout's final
@@ -34,7 +34,7 @@ lp_v5      v3, clusters of 48 in 60 um    3.79    7.70       5.23     16.72  +45
 lp_v6      v3, clusters of 64 in 80 um    3.57    7.74       5.18     16.49  +42.5     557
 lp_v7      v5 without the row delay       3.79    7.70       5.28     16.76  +51.2     563
 lp_v8      v6 without the row delay       3.57    7.72       5.16     16.44  +39.9     557
-lp_v9      v7, clock pins 0.3 um from     see below                          +51.6     563
+lp_v9      v7, clock pins 0.3 um from     3.79    7.70       5.27     16.75  +51.6     563
            the M5 straps
 =========  =============================  ======  =========  =======  =====  ========  =======
 
@@ -45,9 +45,10 @@ um of M4 on ``clknet_leaf_0_hclk``, where a buffer's input pin lay 0.235 um
 from the centre of an M5 strap, just over the flow's clearance of 0.2 um, and
 the router put the via stack 0.09 um off the pin. With the clearance at 0.3
 um (``lp_v9``) the tree stage moved 156 cells in place of 136, the tree kept
-its 563 buffers, and the rule check found no shape. Its power is the
-sign-off's figure of release 2.2 (``runs/release_2_2.rst`` once released;
-until then the README).
+its 563 buffers, and the rule check found no shape. ``build/lp`` repeated
+``lp_v9``'s routed DEF byte for byte, and the power check of its whole
+sign-off (``make lp-signoff``) gave the figures in the table, summed from that
+check's instance table by ``flow/power_split.py``.
 A fresh layout of release 2.1's RTL (``lp_base``) gave 20.09 mW, 0.5% above
 the release run's 20.00 mW, so the trials compare with either.
 
