@@ -405,7 +405,7 @@ def describe(box):
 # Rule 5(a): clock wire below M5 above the last buffer level
 
 def clock_nets(design, lef):
-    """Walk the clock tree from the ports and split its nets into upper and leaf nets."""
+    """Walk the clock tree from the ports and split its nets into upper and leaf nets, as flow/clock_layers.tcl does."""
     nets_of = {}
     for name, net in design["nets"].items():
         for owner, pin in net["connections"]:
@@ -421,7 +421,7 @@ def clock_nets(design, lef):
         if name in seen:
             continue
         seen.add(name)
-        leaf = True
+        leaf = False
         for owner, pin in design["nets"][name]["connections"]:
             if owner == "PIN":
                 continue
@@ -429,23 +429,31 @@ def clock_nets(design, lef):
             macro = lef["macros"].get(master)
             if macro is None:
                 raise ReadError(f"no LEF macro {master}")
-            if macro["pins"][pin]["direction"] != "INPUT":
+            if not signal_pin(macro["pins"][pin], ("INPUT", "INOUT")):
                 continue
-            passes = re.match(r"(BUF|INV|HB|CKBUF|CKINV)", master) or (master.startswith("ICG") and pin == "CLK")
-            if passes:
-                output = "GCLK" if master.startswith("ICG") else "Y"
-                following = nets_of.get((owner, output))
-                if following:
-                    frontier.append(following)
-            clock_pin = (pin == "CLK" and re.match(r"(SDF|DFF|ICG)", master)) or \
-                (macro["class"].startswith("BLOCK") and pin == "clk")
-            if not clock_pin:
-                leaf = False
+
+            # A clock gate passes the clock on like a buffer, so its CLK pin is no sink
+            if master.startswith("ICG") or re.match(r"(BUF|INV|HB|CKINV|CKBUF)", master):
+                for output, port in macro["pins"].items():
+                    following = nets_of.get((owner, output))
+                    if following and signal_pin(port, ("OUTPUT", "INOUT")):
+                        frontier.append(following)
+            elif macro["class"].startswith("BLOCK") or sequential(macro):
+                leaf = True
         if leaf:
             leaves += 1
         else:
             upper.append(name)
     return upper, leaves, seen
+
+
+def signal_pin(port, directions):
+    return port["direction"] in directions and port["use"] not in ("POWER", "GROUND")
+
+
+def sequential(macro):
+    """Flops and latches, which with the clock gates are the kit's only core cells with a USE CLOCK pin."""
+    return macro["class"].startswith("CORE") and any(port["use"] == "CLOCK" for port in macro["pins"].values())
 
 
 def check_clock_layers(design, lef, routed):

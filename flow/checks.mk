@@ -64,7 +64,9 @@ rule-check-bad:
 	python3 flow/expect_failure.py python3 flow/check_rules.py --def $(CHECKS_BUILD)/bad/unpadded.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_unpadded.txt
 	python3 flow/expect_failure.py python3 flow/check_rules.py --def $(CHECKS_BUILD)/bad/reserved_wire.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_reserved_wire.txt
 	python3 flow/expect_failure.py python3 flow/check_rules.py --routed --def $(FLOW_BUILD)/7_detail_place.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_unrouted.txt
-	@grep -h -A2 -E '^5\([abc]\) first' $(CHECKS_BUILD)/bad/rule_unpadded.txt $(CHECKS_BUILD)/bad/rule_reserved_wire.txt $(CHECKS_BUILD)/bad/rule_unrouted.txt
+	python3 flow/expect_failure.py python3 flow/check_rules.py --def $(CHECKS_BUILD)/bad/gate_feed.def --lef $(RULE_LEFS) --out $(CHECKS_BUILD)/bad/rule_gate_feed.txt
+	@grep -h -A2 -E '^5\([abc]\) first' $(CHECKS_BUILD)/bad/rule_unpadded.txt $(CHECKS_BUILD)/bad/rule_reserved_wire.txt $(CHECKS_BUILD)/bad/rule_unrouted.txt $(CHECKS_BUILD)/bad/rule_gate_feed.txt
+	@grep -q '^result  FAIL 5(a)$$' $(CHECKS_BUILD)/bad/rule_gate_feed.txt || { echo "FAIL 5(a) passed the clock gate fed over M4"; exit 1; }
 
 # The SLVT count and the hand-off list on bad inputs: a limit under the share, and views missing or cut short
 .PHONY: slvt-count-bad handoff-bad
