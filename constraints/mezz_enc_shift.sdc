@@ -12,9 +12,9 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Test pins
-# Hold scan_en and test_mode high, so that every flop shifts, every clock gate is open and the reset synchronizers are bypassed.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Test mode
+# Hold test_mode high, so that the reset synchronizers are bypassed. The tester sets it before the first shift and keeps it until the test ends.
+set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -68,6 +68,13 @@ set_input_delay {*}$fabric_outside -max 2000 $fabric_inputs
 set_input_delay {*}$fabric_outside -min 0 $fabric_inputs
 set_output_delay {*}$fabric_outside -max 2000 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
+
+# Scan enable
+# scan_en changes between shift and capture, so it is timed into the flops and clock gates of both clocks with the shift budget of the other inputs.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fabric_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # Core reset
 # With test_mode high core_rst_n reaches the flops through the synchronizer bypass. It takes the budget of the other core inputs in shift.
