@@ -56,6 +56,18 @@ foreach line [split [read $changes] "\n"] {
         stage_fail "cannot read '$line'"
       }
     }
+    reroute {
+      if {[llength $fields] != 2 || [$block findNet [lindex $fields 1]] eq "NULL"} {
+        stage_fail "cannot read '$line'"
+      }
+      dict set touched [lindex $fields 1] 1
+      puts "[lindex $fields 1]: routed again"
+    }
+    keepout {
+      if {[llength $fields] != 6} {
+        stage_fail "cannot read '$line'"
+      }
+    }
     pin {
       if {[llength $fields] != 5} {
         stage_fail "cannot read '$line'"
@@ -69,6 +81,14 @@ foreach line [split [read $changes] "\n"] {
       if {[net_name $iterm] ne $old} {
         stage_fail "$inst_name/$pin is on [net_name $iterm], the list says $old"
       }
+      # Lift a hold that an earlier change left on the cell or its nets for this one connection
+      set held {}
+      foreach object [list $inst [$iterm getNet] [$block findNet $new]] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+          $object setDoNotTouch 0
+          lappend held $object
+        }
+      }
       if {$old ne "-"} {
         dict set touched $old 1
         $iterm disconnect
@@ -81,6 +101,9 @@ foreach line [split [read $changes] "\n"] {
         }
         $iterm connect $net
         dict set touched $new 1
+      }
+      foreach object $held {
+        $object setDoNotTouch 1
       }
       puts "$inst_name/$pin: $old -> $new"
       incr count

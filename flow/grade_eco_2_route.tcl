@@ -40,16 +40,47 @@ foreach name $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  # Reconnect each pin so that the router takes the net, past any hold that an earlier change left on the net or its cells
+  set net_held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
+    $inst setDoNotTouch $held
   }
+  $net setDoNotTouch $net_held
 }
 puts "routing [llength $changed] changed nets again"
 global_route -end_incremental -congestion_report_file $reports/grade_eco_2_congestion.rpt
 
+# Keep the router off the listed areas
+# A keepout line of the change list names a layer and a box in um, where the
+# router had joined two clock pins below M5. The boxes last for this route alone.
+set keepouts {}
+set changes [open $::env(GRADE_ECO_CHANGES)]
+foreach line [split [read $changes] "\n"] {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[lindex $fields 0] ne "keepout"} continue
+  lassign $fields kind layer_name x1 y1 x2 y2
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    stage_fail "no layer $layer_name in '$line'"
+  }
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  lappend keepouts [odb::dbObstruction_create $block $layer \
+    [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]]
+  puts "keepout on $layer_name at $x1 $y1 $x2 $y2"
+}
+close $changes
+
 # Route in detail
 detailed_route -output_drc $reports/grade_eco_2_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # Put back the wiring of every other net
 # The router may still clean a patch or move a wire of a neighbour while it
@@ -84,7 +115,26 @@ if {[catch {exec python3 flow/restore_wiring.py $::env(GRADE_ECO_START_DEF) $bui
   stage_fail "cannot compare the wiring with the start"
 }
 puts $message
-source $reports/grade_eco_2_restore.tcl
+
+# Keep the neighbours that the router moved, where the change allows it
+# With GRADE_ECO_NEIGHBOURS=keep, the moved nets join the change's list of
+# rerouted nets instead, for the wiring comparison to take.
+set listed [open $reports/grade_eco_1_nets.txt]
+set rerouted [read $listed]
+close $listed
+if {[info exists ::env(GRADE_ECO_NEIGHBOURS)] && $::env(GRADE_ECO_NEIGHBOURS) eq "keep"} {
+  set restore [open $reports/grade_eco_2_restore.tcl]
+  foreach {all name} [regexp -all -inline -line {^restore_wire \{(\S+)\}} [read $restore]] {
+    append rerouted "$name 0\n"
+    puts "kept the router's wiring of $name"
+  }
+  close $restore
+} else {
+  source $reports/grade_eco_2_restore.tcl
+}
+set listing [open $reports/grade_eco_2_nets.txt w]
+puts -nonewline $listing $rerouted
+close $listing
 
 # Check the wiring and the rules
 if {[info exists ::env(PNR_WIRING_CHECK)]} {

@@ -4,7 +4,7 @@ LP_BUILD = build/lp
 LP_SRC = $(LP_BUILD)/src
 LP_DESIGN = $(LP_BUILD)/design.json
 LP_CONFIG = signoff/mezz_enc_1g2_lp.toml
-LP_RTL_PATCHES = eco/rtl_2_1.patch $(wildcard eco/rtl_2_2.patch)
+LP_RTL_PATCHES = eco/rtl_2_1.patch eco/rtl_2_1_1.patch $(wildcard eco/rtl_2_2.patch)
 LP_BENCH_PATCHES = eco/bench.patch eco/bench_2_1.patch $(wildcard eco/bench_2_2.patch)
 LP_CHECK_PATCHES = eco/checks.patch eco/checks_2_1.patch $(wildcard eco/checks_2_2.patch)
 
@@ -13,7 +13,7 @@ LP_CHECK_PATCHES = eco/checks.patch eco/checks_2_1.patch $(wildcard eco/checks_2
 lp-sources: $(LP_DESIGN)
 
 # Patch a copy of the grade's sources, the bench and the four-state check
-# Release 2.2's RTL is release 2.1's patched RTL with the power changes on top.
+# Release 2.2's RTL is release 2.1.1's patched RTL with the power changes on top.
 $(LP_DESIGN): design_1g2.json $(wildcard rtl_1g2/*.sv tb/*.sv tests/netlist/*) $(LP_RTL_PATCHES) $(LP_BENCH_PATCHES) $(LP_CHECK_PATCHES) flow/eco_design.py
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)/tests
@@ -140,7 +140,7 @@ LP_EQUIV_MUTATION = _052773_ BUFx2_ASAP7_75t_R
 LP_XCHECK_TB = $(LP_SRC)/tests/netlist/xcheck_tb.sv
 
 .PHONY: lp-signoff
-lp-signoff: lp-final $(GRADE_ECO_DESIGN)
+lp-signoff: lp-final $(GRADE_MEND_DESIGN)
 	status=0; \
 	$(LP_MAKE_CHECKS) scan-sim scan-sim-bad NETLIST=$(LP_NETLIST) || status=1; \
 	$(LP_MAKE_CHECKS) xcheck xcheck-bad NETLIST=$(LP_NETLIST) XCHECK_TB=$(LP_XCHECK_TB) || status=1; \
@@ -186,21 +186,22 @@ lp-clocks-bad:
 lp-bench-bad: $(LP_DESIGN) $(GRADE_ECO_DESIGN)
 	BENCH_SRC=$(LP_SRC) BENCH_BUILD=$(LP_BUILD)/bench_2_2 tests/grade/bench_2_2/run.sh bad
 
-# Release 2.2's synthesized netlist against release 2.1's patched RTL, guided by release 2.1's synthesis stages
-# The gates hold registers at cycles where release 2.1 loads them, so the
+# Release 2.2's synthesized netlist against release 2.1.1's patched RTL, guided by release 2.1.1's synthesis stages
+# The gates hold registers at cycles where release 2.1.1 loads them, so the
 # two agree at the ports but not register by register. Where the checker
 # gives no answer or finds registers that differ, that is printed as a listed
 # miss and the lockstep simulation stands for the claim; any other failure
 # fails the target.
 .PHONY: lp-rtl-equivalence
-lp-rtl-equivalence: $(GRADE_ECO_DESIGN)
-	$(GRADE_ECO_MAKE) equivalence-netlist EQUIV_NETLIST=$(LP_FLOW)/synth/synth.v EQUIV_STAGES=$(GRADE_ECO_FLOW)/synth/stages \
+lp-rtl-equivalence: $(GRADE_MEND_DESIGN)
+	$(MAKE) grade-mend-synth
+	$(GRADE_MEND_MAKE) equivalence-netlist EQUIV_NETLIST=$(LP_FLOW)/synth/synth.v EQUIV_STAGES=$(GRADE_MEND_FLOW)/synth/stages \
 	  EQUIV_OUT=$(LP_FLOW)/equivalence_rtl_2_1 || { \
 	  code=$$(cat $(LP_FLOW)/equivalence_rtl_2_1/exit_status 2>/dev/null || echo none); \
 	  if [ "$$code" = 1 ] || [ "$$code" = 2 ]; then \
-	    echo "MISS release 2.2 against release 2.1's RTL: the checker ended with exit $$code (listed miss); the lockstep simulation stands for the claim"; \
+	    echo "MISS release 2.2 against release 2.1.1's RTL: the checker ended with exit $$code (listed miss); the lockstep simulation stands for the claim"; \
 	  else \
-	    echo "FAIL release 2.2 against release 2.1's RTL: checker exit $$code"; exit 1; \
+	    echo "FAIL release 2.2 against release 2.1.1's RTL: checker exit $$code"; exit 1; \
 	  fi; }
 
 # Register clock arrivals by clock gate on the routed layout

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Lockstep of release 2.2 against release 2.1
+# Lockstep of release 2.2 against release 2.1.1
 # Usage: tests/lockstep/run.sh [bad | bad-bench]
 
 set -euo pipefail
@@ -8,7 +8,7 @@ cd "$(dirname "$0")/../.."
 mode=${1:-good}
 out=${LOCKSTEP_BUILD:-build/lp/lockstep}
 design=${LOCKSTEP_DESIGN:-build/lp/design.json}
-reference=${LOCKSTEP_REFERENCE:-build/eco_1g2/design.json}
+reference=${LOCKSTEP_REFERENCE:-build/mend_1g2/design.json}
 jobs=${LOCKSTEP_JOBS:-4}
 bad_copies=${LOCKSTEP_BAD:-stuck_enable late_enable}
 run_limit=${LOCKSTEP_RUN_SECONDS:-1200}
@@ -95,7 +95,7 @@ cpu() { grep -o 'cpu [0-9.]* s' "$1" | awk '{print $2}' || echo "-"; }
 
 status=0
 if [ "$mode" = good ]; then
-  # Release 2.2 against release 2.1 in every run
+  # Release 2.2 against release 2.1.1 in every run
   build good "$out/src_$mode/design" || exit 1
   run_all good
   printf '%-72s %-6s %-9s %10s %8s %11s %8s\n' run bench lockstep core_clk hclk hrdata_out cpu_s
@@ -110,7 +110,7 @@ if [ "$mode" = good ]; then
     fi
   done
   echo "wall time $(( $(date +%s) - start_time )) s on $jobs jobs"
-  [ "$status" -eq 0 ] && echo "LOCKSTEP PASS: release 2.2 equals release 2.1 at every compared edge of every run" \
+  [ "$status" -eq 0 ] && echo "LOCKSTEP PASS: release 2.2 equals release 2.1.1 at every compared edge of every run" \
     || echo "LOCKSTEP FAIL: a run failed or did not finish"
   exit "$status"
 fi

@@ -1,0 +1,66 @@
+diff -ru a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -72,7 +72,8 @@
+       "+test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+       "+test=reset_fabric +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+       "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+-      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
++      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
++      "+test=clear_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+     ],
+     "timescale": "1ns/1ps"
+   },
+diff -ru a/rtl/enc_reg_sets.sv b/rtl/enc_reg_sets.sv
+--- a/rtl/enc_reg_sets.sv
++++ b/rtl/enc_reg_sets.sv
+@@ -51,6 +51,11 @@
+   localparam logic [11:0] BUDGET_RESET = 12'd512;
+ 
+   // Synchronize fabric requests
++  // The core's half of each sticky clear handshake (the clear synchronizers
++  // and the acknowledge flops below) takes no reset, so that the handshake
++  // runs through a core reset and a clear written during one lands within its
++  // bound. hresetn holds both requests at 0, which clears that half within
++  // three edges.
+   logic request_sync;
+   logic truncated_clear_sync;
+   logic dropped_clear_sync;
+@@ -64,14 +69,14 @@
+ 
+   enc_sync #(.RESET_VALUE(1'b0)) u_truncated_clear_sync (
+     .clk(clk),
+-    .rst_n(rst_n),
++    .rst_n(1'b1),
+     .d(truncated_clear_request),
+     .q(truncated_clear_sync)
+   );
+ 
+   enc_sync #(.RESET_VALUE(1'b0)) u_dropped_clear_sync (
+     .clk(clk),
+-    .rst_n(rst_n),
++    .rst_n(1'b1),
+     .d(dropped_clear_request),
+     .q(dropped_clear_sync)
+   );
+@@ -113,14 +118,16 @@
+   assign dropped_clear_ack = dropped_clear_seen;
+ 
+   always_ff @(posedge clk) begin
++    truncated_clear_seen <= truncated_clear_sync;
++    dropped_clear_seen <= dropped_clear_sync;
++  end
++
++  // A clear that lands during a core reset finds the flag already cleared.
++  always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      truncated_clear_seen <= 1'b0;
+-      dropped_clear_seen <= 1'b0;
+       truncated <= 1'b0;
+       dropped <= 1'b0;
+     end else begin
+-      truncated_clear_seen <= truncated_clear_sync;
+-      dropped_clear_seen <= dropped_clear_sync;
+       if (slice_truncated) begin
+         truncated <= 1'b1;
+       end else if (truncated_clear_sync && !truncated_clear_seen) begin
