@@ -339,10 +339,11 @@ Timing
 ------
 
 ``core_clk`` runs at 1.0 GHz and ``hclk`` at 400 MHz, asynchronous to each
-other. The port budgets of the functional constraints count from the mean
+other, within the limits that *Mezzanine encoder interface* gives under its
+port table. The port budgets of the functional constraints count from the mean
 arrival of the block's own registers, so a register of yours clocked at that
-arrival sees the budget below. The slack is the block's own, from the
-sign-off run, at SS for setup and at FF for hold, worst over the group.
+arrival sees the budget below. The slack is the block's own, from the sign-off
+run, at SS for setup and at FF for hold, worst over the group.
 
 =====================================  ========  ==========  ===========  ==========
 Ports                                  Clock     Budget      Setup slack  Hold slack
@@ -393,33 +394,34 @@ limits were not checked.
 Resets
 ------
 
-Both resets are active low, and both clocks must run during a reset.
+Both resets are active low.
 
 ``core_rst_n`` may change at any time: it enters a two-flop synchronizer on
-``core_clk`` as data, the core's registers take their reset values from the
-third rising edge that samples it at 0, and ``bs_valid`` and ``frame_sync``
-are 0 from the fourth. Hold it low for at least 4 ``core_clk`` cycles.
-``hresetn`` is an ``hclk`` input that your fabric releases on ``hclk``; hold
-it low for at least 4 ``hclk`` cycles. The two may be asserted together, in
-any order and overlap, and each may be asserted alone. After ``hresetn``
-rises, the first transfer may see up to four wait states.
+``core_clk`` as data, the core is reset from the third rising edge that
+samples it at 0, and ``bs_valid`` and ``frame_sync`` are 0 from the fourth.
+Hold it low for at least 4 ``core_clk`` cycles. ``hresetn`` is an ``hclk``
+input that your fabric releases on ``hclk``; hold it low for at least 4
+``hclk`` cycles. The two may be asserted together, in any order and overlap,
+and each may be asserted alone. The wait states of the first transfers after
+``hresetn`` rises are given in *Mezzanine encoder interface*, section First
+transfer after a reset.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in the functional mode. In scan shift
-both are 1 and both clocks run at 10 ns. The 18 chains (16 on ``core_clk``
-of 609 or 610 flops, 2 on ``hclk`` of 561 and 562) enter at
-``scan_in[17:0]`` and leave at ``scan_out[17:0]``; ``scan_chains.json``
-lists each chain's flops from ``scan_in`` to ``scan_out``. The scan flops
-have only an inverting output, so each flop passes its value on inverted;
-the shift simulation of the final netlist loads a distinct pattern
-into every position, reads every flop back and compares it with the position
-that ``scan_chains.json`` gives. While ``test_mode`` is 1 both reset
-synchronizers are bypassed, so the tester drives the registers' resets from
-the reset ports; while ``scan_en`` is 1 every clock gate is open. Capture is
-the functional logic with ``scan_en`` at 0; it is covered by the equivalence
-proof of the final netlist and was not simulated.
+In scan shift both clocks run at 10 ns, and ``test_mode`` and ``scan_en`` are
+driven as *Mezzanine encoder interface* gives under its port table. The 18
+chains (16 on ``core_clk`` of 609 or 610 flops, 2 on ``hclk`` of 561 and 562)
+enter at ``scan_in[17:0]`` and leave at ``scan_out[17:0]``;
+``scan_chains.json`` lists each chain's flops from ``scan_in`` to
+``scan_out``. The scan flops have only an inverting output, so each flop
+passes its value on inverted; the shift simulation of the final netlist loads
+a distinct pattern into every position, reads every flop back and compares it
+with the position that ``scan_chains.json`` gives. While ``test_mode`` is 1
+both reset synchronizers are bypassed, so the tester drives the registers'
+resets from the reset ports; while ``scan_en`` is 1 every clock gate is open.
+Capture is the functional logic with ``scan_en`` at 0; it is covered by the
+equivalence proof of the final netlist and was not simulated.
 
 Limits of the views
 -------------------

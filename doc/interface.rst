@@ -40,14 +40,20 @@ Port               Dir    Width  Clock     Edge    Budget outside the block
 ``hreadyout``      out    1      hclk      north   1.2 ns output
 ``hresp``          out    1      hclk      north   1.2 ns output
 ``hrdata``         out    32     hclk      north   1.2 ns output
-``scan_en``        in     1      both      south   0.40 ns input, 2.0 ns in ``shift``
-``test_mode``      in     1      both      south   0.40 ns input, 2.0 ns in ``shift``
+``scan_en``        in     1      both      south   2.0 ns input in ``shift``
+``test_mode``      in     1      both      south   none, held through a test
 ``scan_in``        in     18     both      south   0.40 ns input, 2.0 ns in ``shift``
 ``scan_out``       out    18     both      south   0.45 ns output, 2.0 ns in ``shift``
 =================  =====  =====  ========  ======  ==================================
 
-``scan_en`` and ``test_mode`` must be 0 in functional operation. In the
-``shift`` mode both clocks run at 10 ns and both are 1.
+In functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+Both clocks then run without stopping, resets included, with ``hclk`` at
+400 MHz or less and ``core_clk`` at its rated frequency or less, never slower
+than ``hclk``.
+
+In a test, ``test_mode`` is set to 1 before the first shift and held there
+until the test ends, so it has no timing budget. ``scan_en`` is 1 in shift
+and 0 in capture. In the ``shift`` mode both clocks run at 10 ns.
 
 Pixel input
 ~~~~~~~~~~~
@@ -127,11 +133,13 @@ nothing, when:
 * it writes ``ID`` or ``SLICE_COUNT``;
 * it writes the programmed set (``BUDGET``, ``SCALE*``, ``LUMA_W*``,
   ``CHROMA_W*``) while ``COMMIT_PENDING`` or ``LOAD_BUSY`` is 1, or when its
-  address phase falls in the data phase of a write of 1 to ``COMMIT``.
+  address phase falls in the data phase of a write of 1 to ``COMMIT`` that
+  gets OKAY.
 
 From the first rising edge of ``hclk`` that samples ``hresetn`` at 0, and for
 as long as it stays 0, ``hreadyout`` is 1 and ``hresp`` is 0. The bus flops
-reset on that edge, so before it the outputs keep their values.
+reset on that edge, so before it the outputs keep their values. A write
+whose data phase ends at that edge may or may not take effect.
 
 Register map
 ------------
@@ -177,9 +185,13 @@ too. A chip holds one grade or the other, so software needs no way to tell
 them apart. Release 2.1, the grade with the two-cycle ``frame_sync``, reads
 3. Everything else in its register map is release 2.0's.
 
-Writing 1 to ``TRUNCATED`` or ``DROPPED`` clears it. The clear crosses to the
-core, so the bit reads 0 within eight ``hclk`` and four ``core_clk`` cycles.
-A slice truncated or dropped after that sets it again.
+``DROPPED`` is set two ``core_clk`` cycles after the edge that samples the
+``pix_sof`` that drops the slice, and ``TRUNCATED`` before the truncated
+slice's first word leaves. Either reads 1 within three ``hclk`` cycles after
+that. Writing 1 to either bit clears it. The clear crosses to the core, so
+the bit reads 0 within eight ``hclk`` cycles plus four ``core_clk`` cycles
+after the end of the write's data phase. A slice truncated or dropped after
+that sets it again.
 
 Slice count
 ~~~~~~~~~~~
@@ -197,9 +209,9 @@ edge ``C``. Every read whose data phase begins at an ``hclk`` edge more than
 five ``hclk`` cycles plus one ``core_clk`` cycle after ``C`` returns the new
 value or a later one. In general, a read returns a value that the count held
 at some time within five ``hclk`` cycles plus one ``core_clk`` cycle before
-its data phase begins. A read that meets an increment returns the old or the
-new value, never another. The bound is 13.5 ns at 1.0 GHz and 13.3 ns in
-release 2.0.
+the last cycle of its data phase begins. A read that meets an increment
+returns the old or the new value, never another. The bound is 13.5 ns at
+1.0 GHz and 13.3 ns in release 2.0.
 
 A read that meets a core reset returns the count from before the reset (as
 the bound above allows) or 0, never another value, even where the reset
@@ -262,8 +274,17 @@ at once and releases on ``hclk``; the fabric releases ``hresetn`` on ``hclk``.
        load that the core has armed but not taken is cancelled. The
        programmed set and ``SLICE_COUNT`` are kept. The core goes on coding.
 
-Both clocks must run during a reset. Both resets may be asserted together,
-in any order and overlap.
+In releases 1.1.1, 2.1.1 and 2.2 the core's half of each sticky clear
+handshake (the two flops of its synchronizer on ``core_clk`` and its
+acknowledge flop) takes no reset. A clear therefore keeps running through a
+core reset, and the bit reads 0 within the bound counted from its own write,
+however long the core reset lasts. ``hresetn`` holds both clear requests at
+0, which clears that half within three ``core_clk`` edges. In releases 1.0
+to 2.1 that half resets with the core, so a second clear written during a
+core reset longer than a handshake lands about two handshakes after the
+reset ends and can erase a flag that a slice set after the write's bound.
+
+Both resets may be asserted together, in any order and overlap.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -273,10 +294,8 @@ is sampled 1. Samples at ``E0`` and ``E0+1`` are discarded. The sample at
 ``E0+2`` is the first that is accepted, so a ``pix_sof`` there starts a frame.
 
 Let ``H0`` be the first rising edge of ``hclk`` at which ``hresetn`` is
-sampled 1. An address phase at ``H0`` is accepted. Until the slave's
-synchronizers have settled, the slave holds ``hreadyout`` at 0 in the data
-phase, for at most four wait states, and then completes the transfer
-normally.
+sampled 1. An address phase at ``H0 + k``, for ``k`` from 0 to 3, gets
+``4 - k`` wait states, and a later one gets none.
 
 Clock-domain crossings
 ----------------------

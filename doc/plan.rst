@@ -311,7 +311,10 @@ is armed by that ``pix_sof`` and is taken when the first coefficient of that
 frame enters the cost lanes. The lanes use the new set from that coefficient
 on. If the frame is dropped before any of its coefficients reach the lanes,
 the load stays armed for the next frame. The core then acknowledges, and the
-pending bit clears.
+pending bit clears. ``COMMIT_PENDING`` and ``CORE_DEFAULTS`` read 0 within 32
+``core_clk`` cycles plus four ``hclk`` cycles after the edge that samples the
+frame's 64th sample, and ``LOAD_BUSY`` within a further four ``hclk`` cycles
+plus four ``core_clk`` cycles.
 
 The pass-2 set loads from the lane set in the cycle in which a slice's last
 coefficient enters the lanes. The lane set can change no earlier than the
@@ -522,10 +525,10 @@ FF, the skew 25 ps, and the SRAM clock pins lead the registers by 45 to
 91 ps, so that the worst hold slack into an SRAM is +96 ps with no delay
 buffer at a macro input.
 
-In the ``shift`` mode both clocks run at 10 ns with ``scan_en`` and
-``test_mode`` at 1. There are 18 scan chains, stitched by location after
-global placement: 16 on ``core_clk`` and 2 on ``hclk``, none longer than 650
-flops and none crossing clocks. The ``hresetn`` synchronizer's flops, which
+In the ``shift`` mode both clocks run at 10 ns and ``test_mode`` is 1. There
+are 18 scan chains, stitched by location after global placement: 16 on
+``core_clk`` and 2 on ``hclk``, none longer than 650 flops and none crossing
+clocks. The ``hresetn`` synchronizer's flops, which
 the reset clears asynchronously, stay out of the chains. The ``core_rst_n``
 synchronizer takes the reset as data, so its flops are scan flops, and no
 chain ends on its first stage.
@@ -534,15 +537,17 @@ Resets
 ------
 
 ``core_rst_n`` enters a two-flop synchronizer on ``core_clk`` as data, and
-only that chain sees it; the core's registers reset synchronously from the
-chain's last flop. Every clock gate in the core opens during reset through an
-enable term from that flop, so the gated registers take their reset values on
-the same edge as the free-running ones, and ``core_rst_n`` reaches no clock
-gate without a flip-flop between. The reset therefore takes two edges to act,
-as the interface specification's section on resets gives. ``hresetn`` is an
-``hclk`` input released by the fabric on ``hclk``; its synchronizer clears at
-once and releases on the second edge. In ``test_mode`` both synchronizers are
-bypassed, so the tester drives the registers' resets directly.
+only that chain sees it. The core's registers reset synchronously from the
+chain's last flop, all but the core's half of each sticky clear handshake,
+which *Mezzanine encoder interface* describes under Resets. Every clock gate
+in the core opens during reset through an enable term from that flop, so the
+gated registers take their reset values on the same edge as the free-running
+ones, and ``core_rst_n`` reaches no clock gate without a flip-flop between.
+The reset therefore takes two edges to act, as the interface specification's
+section on resets gives. ``hresetn`` is an ``hclk`` input released by the
+fabric on ``hclk``; its synchronizer clears at once and releases on the second
+edge. In ``test_mode`` both synchronizers are bypassed, so the tester drives
+the registers' resets directly.
 
 Release 1.1: slice counter
 --------------------------
@@ -1029,6 +1034,51 @@ touches, routes them within incremental global routing, and then puts the
 start wiring back on every other net that the router moved while making way,
 after which the rule check must find the block clean. The grade's final
 stage then writes the database, netlist, parasitics, timing and GDS.
+
+Releases 1.1.1 and 2.1.1: sticky clear mend
+-------------------------------------------
+
+Releases 1.1.1 and 2.1.1 let a sticky clear run through a core reset, as
+*Mezzanine encoder interface* gives under Resets. Each is a metal-only change
+on the routed database of the release before it (1.1 and 2.1), so no cell is
+added, removed, moved, resized or swapped, and the pins, outline, power grid
+and clock tree stay. The RTL change is ``eco/rtl_1_1_1.patch`` and
+``eco/rtl_2_1_1.patch``, which also add ``test=clear_reset`` to the bench
+runs, and the netlist change is ``eco/change_1_1_1.txt`` and
+``eco/change_2_1_1.txt``. Release 2.2 is built on release 2.1.1's sources.
+
+Logic
+~~~~~
+
+The six flops of the core's half of the two clear handshakes (two
+synchronizer stages and one acknowledge flop for each bit) lose their
+synchronous reset. Synthesis had put the reset into each of them through one
+gate ahead of D: an AND with ``rst_n`` or a NOR with its complement. That
+gate input moves to the net of an existing tie cell, so the gate passes the
+data input alone. In release 2.1.1 two NOR gates take the complement from an
+inverter of their own, so the inverter's input moves to a tie-high net
+instead and its output stays loaded. No spare cell is used.
+
+Layout
+~~~~~~
+
+Both changes run release 2.1's two metal-only stages on their own change list
+(``flow/mend.mk``). The route stage removes the wires of every net whose pins
+changed and routes them again within incremental global routing. Release
+1.1.1 also routes again the two upper ``hclk`` nets that joined a buffer and a
+clock gate on M3 (rule 5(a)), with a keepout on M3 between the two pins for
+that route alone, and keeps the wiring of the neighbours that the router
+moved to make room. Release 2.1.1 keeps every other net's start wiring.
+
+Targets
+~~~~~~~
+
+Each release has its own sign-off configuration (``signoff/mezz_enc-eco2.toml``
+and ``signoff/mezz_enc_1g2-eco2.toml``) with the grade's limits. Its
+``[frozen]`` table holds the base layers, clock tree, ports, pins, pin order
+and outline of the release before, and the goals allow no cell added,
+removed, resized or moved. The abstract must equal that of the release
+before line for line.
 
 Release 2.2: power recovery
 ---------------------------
