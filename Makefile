@@ -75,11 +75,12 @@ ci: model-test count-sync count-sync-bad grade-unit-tests $(ECO_DESIGN) $(GRADE_
 	cat build/ci_flows.log; \
 	exit $$status
 
-# Whole sign-off of releases 1.1.1 and 2.1.1 and of release 2.2, with the project's own checks
+# Whole sign-off of releases 1.1.1 and 2.1.1, with the project's own checks
 # Releases 1.0, 1.1, 2.0 and 2.1 are rebuilt as the starts of the changes and
 # held to their recorded sums. Their own whole sign-offs are eco-signoff,
 # grade-signoff and grade-eco-signoff and the first steps of this target at
-# commit 7f9305f, which releases 1.1.1 and 2.1.1 replace.
+# commit 7f9305f, which releases 1.1.1 and 2.1.1 replace. Release 2.2, in
+# work, is signed off by make lp-signoff.
 # Every check runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff: final
@@ -89,7 +90,6 @@ signoff: final
 	$(MAKE) rule-check-bad || status=1; \
 	$(MAKE) mend-signoff || status=1; \
 	$(MAKE) grade-mend-signoff || status=1; \
-	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # Rule check of the routed blocks of releases 1.0, 1.1, 2.0 and 2.1

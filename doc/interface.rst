@@ -359,4 +359,6 @@ handshake                                        still 1 when the core leaves re
                                                  completed and ``CORE_DEFAULTS`` shows that it is lost.
 Either reset in a sticky-bit clear               The bit is cleared or stays set (the order is free). A core
                                                  reset clears it in any case.
+A slice truncated or dropped within a sticky     The bit reads 1 or 0 after the clear's bound (the order is
+clear's bound                                    free). A slice set after the bound keeps it at 1.
 ===============================================  ===========================================================

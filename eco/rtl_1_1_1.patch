@@ -1,16 +1,3 @@
-diff -ru a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -72,7 +72,8 @@
-       "+test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
-       "+test=reset_fabric +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
-       "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
--      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7"
-+      "+test=reset_sweep +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-+      "+test=clear_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
-     ],
-     "timescale": "1ns/1ps"
-   },
 diff -ru a/rtl/enc_reg_sets.sv b/rtl/enc_reg_sets.sv
 --- a/rtl/enc_reg_sets.sv
 +++ b/rtl/enc_reg_sets.sv

@@ -302,22 +302,23 @@ grade-mend-signoff: grade-mend-final $(GRADE_MEND_START_DEF)
 	$(GRADE_MEND_MAKE_CHECKS) model-check model-check-bad || status=1; \
 	exit $$status
 
-# The clear run on releases 1.1 and 2.1, without the mend, must fail
-MEND_RUN = +test=clear_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8
+# The run reset_core on releases 1.1 and 2.1, without the mend, must fail on its clears in a core reset
+MEND_RUN = +test=reset_core +seed=4 +verilator+rand+reset+2 +verilator+seed+4
 MEND_BEFORE = $(MEND_BUILD)/before
 MEND_BEFORE_RUN = python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [sys.argv[3]]; json.dump(d, open(sys.argv[2], "w"), indent=2)' \
   $(1) $(MEND_BEFORE)/$(2).json "$(MEND_RUN)"; \
   DESIGN_JSON=$(MEND_BEFORE)/$(2).json TB_BUILD=$(MEND_BEFORE)/tb_$(2) tb/run.sh > $(MEND_BEFORE)/$(2).log 2>&1; \
   code=$$?; cat $(MEND_BEFORE)/$(2).log; \
-  if [ $$code -ne 0 ] && grep -q '^test=clear_reset.* FAIL ' $(MEND_BEFORE)/$(2).log; then \
-    echo "PASS the clear run fails on $(3) without the mend, as it must"; \
+  if [ $$code -ne 0 ] && grep -q '^test=reset_core.* FAIL ' $(MEND_BEFORE)/$(2).log && grep -q 'reads 0 again .* with no clear written since the core reset' $(MEND_BEFORE)/tb_$(2)/logs/*.log; then \
+    echo "PASS reset_core fails on $(3) without the mend at a clear in a core reset, as it must"; \
   else \
-    echo "FAIL the clear run did not fail on $(3) without the mend"; exit 1; \
+    echo "FAIL reset_core did not fail on $(3) without the mend at a clear in a core reset"; exit 1; \
   fi
 
 .PHONY: mend-run-before
 mend-run-before: $(ECO_DESIGN) $(GRADE_ECO_DESIGN)
+	rm -rf $(MEND_BEFORE)
 	mkdir -p $(MEND_BEFORE)
 	@$(call MEND_BEFORE_RUN,$(ECO_DESIGN),release_1_1,release 1.1)
 	@$(call MEND_BEFORE_RUN,$(GRADE_ECO_DESIGN),release_2_1,release 2.1)
-	@grep -h -m 3 -i 'fail\|error' $(MEND_BEFORE)/tb_release_*/logs/*.log | head -6
+	@grep -h -m 2 -e '^ERROR' -e '^BENCH FAIL' $(MEND_BEFORE)/tb_release_*/logs/*.log

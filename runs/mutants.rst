@@ -195,17 +195,93 @@ specifies:
 * 17: ``word_count`` is 1 only in the second cycle after the packer starts,
   and the start has cleared the placement and flush flags that the term
   needs. The mutant is equivalent from every reset state.
-* 26: the 2.5 ns request is sampled by at least two ``core_clk`` edges, so
-  the clear still lands. What changes is that a second clear written during
-  the first one's handshake starts at once instead of after it. The two
-  differ only when a slice is truncated between the first clear's landing
-  and the second clear, and then both clear the bit within the interface's
-  bound of 8 ``hclk`` plus 4 ``core_clk`` cycles (24 ns). A scratch sweep
-  outside the bench forced that truncation inside the design at 15 instants,
-  with the second write 1 to 8 ``hclk`` cycles after the first, at 4 clock
-  phases. The synchronized bit fell at most 22.5 ns after the second write
-  on the RTL and 12.5 ns on the mutant. Reads in between differ, but the
-  interface allows both.
+* 26: at the rated clocks the request of one ``hclk`` cycle (2.5 ns) spans
+  at least two ``core_clk`` edges, so the core still sees every clear. A
+  clear with no other one in flight starts at the same edge as on the RTL
+  and lands at the same ``core_clk`` edge. A clear written while another is
+  in flight starts as soon as the request and its synchronized acknowledge
+  are both 0, instead of after the whole four-phase handshake, so it lands
+  sooner than on the RTL, never later, and never before its own write. The
+  two differ only when a slice is truncated between those two landings,
+  which lie inside the bound of that write, and *Mezzanine encoder
+  interface* (section Meeting requests) leaves the bit's value free for a
+  slice truncated inside a clear's bound. On the mended RTL of releases 1.1.1 and 2.1.1 no
+  run that checks only the interface can therefore tell the mutant apart,
+  and it stays a survivor. On the frozen RTL a clear written during a long
+  core reset lands after its bound, as the next section shows.
+
+Mutant 26 and clears in a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the frozen RTL, and up to release 2.1, the core reset also resets the
+core's half of each clear handshake. A clear written during a core reset
+longer than a handshake waits for the reset to end, and a second clear
+written behind it lands about two handshakes after the end of the reset,
+long after its bound, where it erases a flag that a slice set after that
+bound. ``test=clear_reset`` (*Mezzanine encoder testbench*, section Runs),
+whose steps ``test=reset_core`` also takes after its own because the sign-off
+allows twelve runs, writes two clears of ``DROPPED`` early in a core reset of 120 cycles and
+drops a slice at ``E0+4``, then does the same for ``TRUNCATED`` with a
+truncated slice from ``E0+2``. Mutant 26 changes only the ``TRUNCATED``
+request. On the frozen RTL its pulse falls while the core's synchronizer is
+held in reset, so a ``TRUNCATED`` clear written there is lost, which the
+reset makes harmless, where the RTL lands it late. No slice can be truncated
+sooner than 8,192 samples after ``E0+2``, long after a late clear has
+landed, so the ``TRUNCATED`` half passes on every copy, and the run cannot
+tell the mutant from the RTL on the frozen RTL either, where both fail in
+the ``DROPPED`` half.
+
+Each copy was made in a scratch folder outside the repository, as ``make
+eco-sources`` and ``make grade-eco-sources`` make theirs, with
+``eco/rtl_1_1_1.patch`` or ``eco/rtl_2_1_1.patch`` applied for the mended
+copies. The mutant copies then have, in ``enc_ahb_regs.sv``, the condition
+``truncated_clear_ack_sync`` under which ``truncated_clear_request`` falls
+replaced by ``1'b1``, so the request falls one ``hclk`` cycle after it
+rises. Each was run with ``DESIGN_JSON=COPY/design.json TB_BUILD=COPY/tb
+tb/run.sh``, with ``+test=clear_reset +seed=8 +verilator+rand+reset+2
++verilator+seed+8`` added to the copy's list:
+
+======================================  ==========  ==================  ==============
+Sources                                 Period      ``clear_reset``     Other 12 runs
+======================================  ==========  ==================  ==============
+Release 1.0 (frozen RTL)                1.0 ns      BENCH FAIL          pass
+Release 1.0 with mutant 26              1.0 ns      BENCH FAIL          pass
+Release 1.1                             1.0 ns      BENCH FAIL          pass
+Release 1.1.1                           1.0 ns      BENCH PASS          pass
+Release 1.1.1 with mutant 26            1.0 ns      BENCH PASS          pass
+Release 2.1                             0.833 ns    BENCH FAIL          pass
+Release 2.1.1                           0.833 ns    BENCH PASS          pass
+Release 2.1.1 with mutant 26            0.833 ns    BENCH PASS          pass
+======================================  ==========  ==================  ==============
+
+Every failing run stops in the ``DROPPED`` half, on release 1.0, its mutant
+and release 1.1 with::
+
+   ERROR 229.4 ns [clear_reset]: DROPPED reads 0 again 28.6 ns after it was set, with no clear written since the core reset
+
+and on release 2.1 with the same line at 21.7 ns. With seeds 1 to 24 the run
+failed every time on releases 1.1 and 2.1 and passed every time on 1.1.1 and
+2.1.1.
+
+A scratch probe, a copy of the bench with hierarchical references that is
+not kept, recorded the ``core_clk`` edge at which each ``TRUNCATED`` clear
+takes effect, for two writes 1 and 3 to 12 ``hclk`` cycles apart, at three
+core offsets and eight seeds (264 pairs for each grade). Times are from the
+end of each write's data phase:
+
+==============================  ============  ============  ============  ========
+Mended RTL                      First clear   Second, RTL   Second,       Bound
+                                (both)                      mutant
+==============================  ============  ============  ============  ========
+Release 1.1.1 at 1.0 ns         2.0 to 2.9    2.0 to 20.4   2.0 to 7.9    24.0
+Release 2.1.1 at 0.833 ns       1.7 to 2.5    1.7 to 15.0   1.7 to 5.0    23.3
+==============================  ============  ============  ============  ========
+
+In every pair the first clear landed at the same edge on both copies and the
+second landed on the mutant at the same time or up to 15.0 ns (1.0 ns) and
+10.0 ns (0.833 ns) sooner. An earlier scratch sweep on the frozen RTL, with
+the truncation forced inside the design, saw the synchronized bit fall at
+most 22.5 ns after the second write on the RTL and 12.5 ns on the mutant.
 
 Bench times
 ~~~~~~~~~~~
@@ -246,10 +322,12 @@ For the fourth and fifth draws the lockstep simulation adds evidence but no
 proof either: it covers only the stimulus of the 12 runs, and its wrapper and
 hand-mutated copies were scratch builds that are not kept in the repository.
 The hand copies follow the command's netlist form of each mutant, which was
-read from its ``mutated.v``, but were not proved equal to it. The 1.5 ns
-margin of the RTL against the clear bound in the sweep of mutant 26 (seed
-12) was measured in that scratch sweep alone, and the bench has no case that
-truncates a slice inside a clear's handshake. The four-state runs of the
+read from its ``mutated.v``, but were not proved equal to it. The landing
+times of mutant 26 were measured in scratch sweeps alone, and the bench has
+no case that truncates a slice inside a clear's bound, because the interface
+leaves the outcome free there. A late ``TRUNCATED`` clear after a core reset cannot
+be seen at the ports, so ``test=clear_reset`` shows that fault on
+``DROPPED`` only. The four-state runs of the
 bench (``make bench-4state``) were not repeated after the change.
 
 Release 1.1

@@ -1896,6 +1896,120 @@ module mezz_enc_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Sticky clears written during a long core reset
+  //--------------------------------------------------------------------------
+
+  localparam int LONG_RESET = 120;
+
+  // Hold core_rst_n for LONG_RESET cycles with two back-to-back clears of one sticky bit early in it, then
+  // set the bit again from E0+2: a drop at E0+4, or a truncated slice whose first sample is at E0+2
+  task automatic clears_in_core_reset(int index, string name, output real set_ns);
+    real deadline [2];
+    real reset_ns;
+    real data_start;
+    int checked = 0;
+    int late = 0;
+    logic [31:0] status;
+    set_ns = 0;
+    fork
+      begin
+        pulse_core_reset(LONG_RESET);
+        idle_core(1);
+        if (index == DROPPED_BIT) begin
+          make_drop();
+          set_ns = $realtime - 1.5 * core_period;
+        end
+        else begin
+          send_frame(1, SET_SMALL, -1);
+          set_ns = $realtime + 0.5 * core_period;
+        end
+      end
+      begin
+        wait (core_rst_n === 1'b0);
+        reset_ns = $realtime;
+        repeat (2) @(negedge hclk);
+
+        // Write both clears, each bound counted from the end of its own data phase
+        for (int w = 0; w < 2; w++) begin
+          write_ok(STATUS, 32'h1 << index);
+          deadline[w] = $realtime - 0.5 * hclk_period + 8 * hclk_period + 4 * core_period;
+          $display("  %s clear %0d: data phase ends %0.1f ns into the core reset, bound at %0.1f ns", name, w + 1,
+                   $realtime - 0.5 * hclk_period - reset_ns, deadline[w]);
+        end
+
+        // Read the bit at 0 once a bound has passed, for as long as the reset lasts
+        while (core_rst_n !== 1'b1) begin
+          read_status(status);
+          data_start = $realtime - 1.5 * hclk_period;
+          if (data_start > deadline[0]) begin
+            checked++;
+            if (status[index] !== 1'b0) late++;
+            if (status[index] !== 1'b0 && late == 1)
+              fail($sformatf("%s reads 1 during the core reset, %0.1f ns after the bound of its first clear", name,
+                             data_start - deadline[0]));
+          end
+        end
+        $display("  %s read 0 in %0d of %0d reads during the core reset after the first bound", name, checked - late, checked);
+      end
+    join
+    $display("  core reset of %0d cycles released, %s set again at %0.1f ns", LONG_RESET, name, set_ns);
+    if (set_ns <= deadline[1])
+      fail($sformatf("%s is set again at %0.1f ns, inside the bound of its second clear at %0.1f ns", name, set_ns, deadline[1]));
+  endtask
+
+  // The bit must read 1, then keep reading 1 in every read for 64 hclk cycles, with no clear written
+  task automatic expect_sticky_kept(int index, string name, real set_ns);
+    logic [31:0] status;
+    real hold_end;
+    int reads = 0;
+    wait_status_bit(index, 1, 40, $sformatf("%s after it was set again", name));
+    hold_end = $realtime + 64 * hclk_period;
+    while ($realtime < hold_end) begin
+      read_status(status);
+      reads++;
+      if (status[index] !== 1'b1) begin
+        fail($sformatf("%s reads 0 again %0.1f ns after it was set, with no clear written since the core reset", name,
+                       $realtime - 0.5 * hclk_period - set_ns));
+        return;
+      end
+    end
+    $display("  %s kept at 1 in %0d reads over 64 hclk cycles", name, reads);
+  endtask
+
+  task automatic test_clear_reset();
+    real set_ns;
+    int done;
+
+    power_up(10, 10);
+    read_id();
+    make_sets();
+    make_synthetic();
+
+    $display("  DROPPED cleared twice in a core reset, then a slice dropped at E0+4");
+    make_drop();
+    wait_status_bit(DROPPED_BIT, 1, 40, "DROPPED after a drop");
+    clears_in_core_reset(DROPPED_BIT, "DROPPED", set_ns);
+    expect_sticky_kept(DROPPED_BIT, "DROPPED", set_ns);
+    expect_sticky_clear(DROPPED_BIT, "DROPPED after the core reset");
+    expect_status(32'h4, 32'h1F, "STATUS after the DROPPED clear");
+
+    // A commit pending across the reset codes the next slice with an 8-word budget, which truncates it
+    $display("  TRUNCATED cleared twice in a core reset with a commit pending, then a truncated slice from E0+2");
+    program_set(sets[SET_SMALL]);
+    commit();
+    repeat (20) @(negedge hclk);
+    expect_status(32'h1, 32'h1, "COMMIT_PENDING before the core reset");
+    done = slices_done;
+    clears_in_core_reset(TRUNCATED_BIT, "TRUNCATED", set_ns);
+    wait_slices(done + 1, "slice after the core reset");
+    if (truncated_since_clear == 0) fail("the slice after the core reset was not truncated");
+    expect_sticky_kept(TRUNCATED_BIT, "TRUNCATED", set_ns);
+    expect_sticky_clear(TRUNCATED_BIT, "TRUNCATED after the core reset");
+    wait_commit_idle();
+    expect_status(32'h0, 32'h1F, "STATUS after the TRUNCATED clear");
+  endtask
+
+  //--------------------------------------------------------------------------
   // Runs
   //--------------------------------------------------------------------------
 
@@ -1952,9 +2066,13 @@ module mezz_enc_tb;
       "defaults":    test_case(test_name, 0);
       "gaps":        test_case("sof_drop", 20);
       "regs":        test_regs();
-      "reset_core":  test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_clear_reset();
+      end
       "reset_fabric": test_reset_fabric();
       "reset_both":  test_reset_both();
+      "clear_reset": test_clear_reset();
       "reset_sweep": test_reset_sweep();
       default: fail({"unknown run ", test_name});
     endcase
