@@ -41,7 +41,8 @@ covers it. Runs of the testbench are named by their plusargs
      - high
      - The programmed set changes only while no commit is pending and no load
        is outstanding, and ``hresetn`` never changes it. Every synchronizer's
-       far side is cleared by its own domain's reset.
+       far side is cleared by its own domain's reset, but for the core's half
+       of each sticky clear handshake (M1).
      - ``test=reset_crossing``
    * - R4
      - The first AHB access after ``hresetn`` was lost but completed with
@@ -74,8 +75,9 @@ covers it. Runs of the testbench are named by their plusargs
      - Shift-mode hold through the clock gates went unrepaired, because the
        timer passes no edge through a gate whose test enable is held at 1.
      - medium
-     - The flow's own SDC leaves ``scan_en`` and ``test_mode`` free. Only the
-       sign-off modes set them by case analysis.
+     - The flow's own SDC leaves ``scan_en`` and ``test_mode`` free. The
+       sign-off's functional mode holds both at 0, and its shift mode holds
+       ``test_mode`` at 1 and times ``scan_en`` (M3).
      - sign-off hold slack in the mode ``shift`` at the fast corner, +13.0 ps
        (run ``signoff_full``)
    * - R8
@@ -678,3 +680,58 @@ to V5, each fixed in the request itself. U1 and U2 are open items of release
      - Their sums from release 2.1's release run are in
        ``signoff/release_checksums.sha256``.
      - ``make release-checksums`` in ``make signoff``
+
+Releases 1.1.1 and 2.1.1
+------------------------
+
+Three findings against releases 1.1 and 2.1, each with a case that fails
+there, are mended by metal-only changes on their routed databases (releases
+1.1.1 and 2.1.1). Release 2.2's sources take the same RTL mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Two W1C clears of ``DROPPED`` written during a core reset of 120
+       cycles, then a slice dropped at E0+4: ``DROPPED`` read 1 and then 0
+       again with no write in between, about two handshakes after E0 and
+       long after both writes' bound. The core's half of each clear
+       handshake was reset with the core, so the second clear waited out the
+       reset. ``TRUNCATED`` failed alike, at both grades.
+     - high
+     - The core's half of each sticky clear handshake (two synchronizer
+       flops and the acknowledge flop) takes no reset, so the handshake runs
+       through a core reset. In the layouts, the six gates that fed the core
+       reset into those flops take a tie net instead.
+     - ``test=reset_core``, which takes the steps of ``test=clear_reset``,
+       in the benches of releases 1.1.1, 2.1.1 and 2.2, and ``make
+       mend-run-before``, in which it fails on releases 1.1 and 2.1. The
+       record of mutant 26 in ``runs/mutants.rst``
+   * - M2
+     - The rule check took a clock gate's CLK pin for a sink, so a clock net
+       that feeds only gates was never measured for rule 5(a), while the flow
+       holds it to M5 to M7. Releases 1.0 and 1.1 carry two such nets with a
+       short M3 link from the buffer to a gate in the row below.
+     - medium
+     - The check classes nets as the flow does. Release 1.1.1 routes the two
+       nets again with a keepout on M3 between the two pins.
+     - ``make rule-check-bad`` (the copy ``gate_feed.def``), the rule check
+       of releases 1.1.1, 2.1.1 and 2.2 in ``make signoff``, and
+       ``runs/rule_5a_gates.rst``
+   * - M3
+     - ``scan_en`` and ``test_mode`` were timed in no mode: the shift mode
+       held both at 1 and the functional mode at 0, and the flow cut setup
+       from both.
+     - medium
+     - The shift mode times ``scan_en`` on both clocks with the shift budget
+       of 2.0 ns. ``test_mode`` is held constant through a test, as the port
+       table of *Mezzanine encoder interface* states, and stays under case
+       analysis.
+     - the sign-off's timing checks of releases 1.1.1, 2.1.1 and 2.2 in the
+       mode ``shift``

@@ -3,8 +3,9 @@
 # Drop setup on paths from scan_en and test_mode behind the tree. The flow's
 # constraints free both pins for hold repair, but time them at the functional
 # clock and, into hclk registers, under the one-period crossing bound, which no
-# buffer tree of over 9,000 loads meets. The functional mode holds both pins
-# and the shift mode times them at 100 MHz.
+# buffer tree of over 9,000 loads meets. The sign-off's functional mode holds
+# both pins at 0. Its shift mode times scan_en at 100 MHz and holds test_mode,
+# which stays constant through a test.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # Check constraints behind the tree
