@@ -8,6 +8,29 @@ The ports, the register map, the resets and the crossings are specified in
 run of release 1.0 (``runs/release_1_0.rst``, a fresh clone built with ``make
 signoff``) unless another run is named.
 
+Releases 1.1.1 and 2.1.1
+------------------------
+
+Take release 1.1.1 for a chip at 1.0 GHz and release 2.1.1 for a chip at
+1.2 GHz. Each is a metal-only change on release 1.1's or release 2.1's
+routed database that lets a sticky clear run through a core reset, as
+*Mezzanine encoder interface* gives under Resets. The base layers, the
+outline, the pins, the pin order, the clock tree and the LEF abstract stay
+as in the release before (``make mend-abstract-compare`` and ``make
+grade-mend-abstract-compare`` compare the abstracts line for line), so a
+chip built on release 1.1 or 2.1 takes the new metal masks alone.
+
+What changes for you:
+
+* ``make handoff-1.1.1`` writes release 1.1.1's views to
+  ``build/handoff_1_1_1`` and ``make handoff-2.1.1`` release 2.1.1's to
+  ``build/handoff_2_1_1``.
+* The netlist, SPEF, GDS and timing models are the new release's. The scan
+  chains and the constraints are unchanged, but the shift constraints now
+  time ``scan_en`` with its 2.0 ns budget on both clocks.
+* The ``ID`` revision is unchanged, so software cannot tell release 1.1.1
+  from 1.1, or 2.1.1 from 2.1.
+
 Release 1.1
 -----------
 

@@ -124,13 +124,29 @@ grade, where it is set alone. The final stage's own measure reports no wire
 below M5 on these blocks, because it counts a shape as wire only when it is
 longer than 0.2 um.
 
+Release 1.1.1
+-------------
+
+Release 1.1.1 (``runs/release_mend.rst``) routes both nets again in its
+metal-only change, with a keepout on M3 between each buffer's output pin and
+the gate's CLK rail below it for that route alone (``eco/change_1_1_1.txt``).
+The router then lifts each pin to M5 by a via stack, and the check of the
+routed DEF gives::
+
+    5(a)        0  clock wire below M5 above the last buffer level: 0 shapes below M5 outside pin via stacks (0.00 um) on 161 wired upper clock nets, 0 upper nets unwired, 506 leaf nets
+    result  PASS
+
+The bad copies of release 2.2's placed DEF (``make rule-check-bad
+FLOW_BUILD=build/lp/flow``) each fail as they must, and CI runs them there.
+
 Not checked
 -----------
 
-* The two shapes of releases 1.0 and 1.1 are not mended here, so both
-  blocks now fail rule 5(a).
-* Release 2.2 (``build/lp``) was not built, so neither its routed DEF nor
-  the bad copies of its placed DEF were checked.
+* Releases 1.0 and 1.1 keep the two shapes, so both blocks fail rule 5(a)
+  (``make rule-check-releases``). Release 1.1.1 takes their place.
+* Release 2.2's routed DEF after the mend, built in the working checkout,
+  passes the corrected check (0 / 0 / 0 on 172 upper clock nets), but its
+  whole sign-off was not repeated.
 * Sequential masters are found from the LEF. That they match the router's
   own test was seen only through the equal upper-net lists of the four
   blocks.
