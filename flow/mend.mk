@@ -144,7 +144,8 @@ mend-signoff: mend-final $(MEND_START_DEF)
 	$(MEND_MAKE_CHECKS) rule-check ROUTED=1 DEF=$(MEND_FLOW)/10_final.def || status=1; \
 	$(MEND_MAKE_CHECKS) slvt-count NETLIST=$(MEND_FLOW)/10_final.def || status=1; \
 	$(MEND_MAKE_CHECKS) check-routed || status=1; \
-	$(MAKE) mend-wiring grade-eco-wiring-bad GRADE_ECO_FLOW=$(MEND_FLOW) GRADE_ECO_START=$(MEND_START) || status=1; \
+	$(MAKE) mend-wiring || status=1; \
+	$(MAKE) grade-eco-wiring-bad GRADE_ECO_FLOW=$(MEND_FLOW) GRADE_ECO_START=$(MEND_START) || status=1; \
 	$(MAKE) handoff handoff-1.1.1 || status=1; \
 	$(MEND_MAKE_CHECKS) abstract-trial || status=1; \
 	$(MAKE) mend-abstract-compare || status=1; \
@@ -292,7 +293,8 @@ grade-mend-signoff: grade-mend-final $(GRADE_MEND_START_DEF)
 	$(GRADE_MEND_MAKE_CHECKS) slvt-count NETLIST=$(GRADE_MEND_FLOW)/10_final.def || status=1; \
 	SPARE_CHANGES=$(GRADE_ECO_CHANGES) $(GRADE_MEND_MAKE_CHECKS) check-routed || status=1; \
 	$(GRADE_ECO_SPARE_CHECK) --def $(GRADE_MEND_FLOW)/10_final.def --chains $(GRADE_MEND_FLOW)/6_scan_chains.json || status=1; \
-	$(MAKE) grade-mend-wiring grade-eco-wiring-bad GRADE_ECO_FLOW=$(GRADE_MEND_FLOW) GRADE_ECO_START=$(GRADE_MEND_START) || status=1; \
+	$(MAKE) grade-mend-wiring || status=1; \
+	$(MAKE) grade-eco-wiring-bad GRADE_ECO_FLOW=$(GRADE_MEND_FLOW) GRADE_ECO_START=$(GRADE_MEND_START) || status=1; \
 	$(MAKE) handoff-2.1 handoff-2.1.1 || status=1; \
 	$(GRADE_MEND_MAKE_CHECKS) abstract-trial || status=1; \
 	$(MAKE) grade-mend-abstract-compare || status=1; \
