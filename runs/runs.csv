@@ -38,3 +38,5 @@ grade_skew_leaf_upsize,clock_skew_1g2.rst,3,18,final,40.9,0.0,12.0,,0,,
 release_2_0,release_2_0.rst,3,18,final (GDS),38.2,0.0,12.0,,0,24050,61675
 release_2_1_first_run,release_2_1.rst,3,18,final (GDS),40.3,0.0,12.0,,0,24050,61675
 release_2_1,release_2_1.rst,3,18,final (GDS),40.3,0.0,12.0,,0,24050,61675
+release_1_1_1,release_mend.rst,3,18,final (GDS) by metal-only change,20.1,0.0,8.5,0,0,22531,55318
+release_2_1_1,release_mend.rst,3,18,final (GDS) by metal-only change,40.3,0.0,12.0,,0,24050,61675
