@@ -721,8 +721,8 @@ there, are mended by metal-only changes on their routed databases (releases
      - medium
      - The check classes nets as the flow does. Release 1.1.1 routes the two
        nets again with a keepout on M3 between the two pins.
-     - ``make rule-check-bad`` (the copy ``gate_feed.def``), the rule check
-       of releases 1.1.1, 2.1.1 and 2.2 in ``make signoff``, and
+     - ``make rule-check-bad`` (the copy ``gate_feed.def``) and the rule
+       check of releases 1.1.1 and 2.1.1 in ``make signoff``, and
        ``runs/rule_5a_gates.rst``
    * - M3
      - ``scan_en`` and ``test_mode`` were timed in no mode: the shift mode
@@ -733,5 +733,5 @@ there, are mended by metal-only changes on their routed databases (releases
        of 2.0 ns. ``test_mode`` is held constant through a test, as the port
        table of *Mezzanine encoder interface* states, and stays under case
        analysis.
-     - the sign-off's timing checks of releases 1.1.1, 2.1.1 and 2.2 in the
-       mode ``shift``
+     - the sign-off's timing checks of releases 1.1.1 and 2.1.1 in the mode
+       ``shift`` (``runs/release_mend.rst``)
